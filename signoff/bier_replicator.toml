@@ -1,0 +1,50 @@
+include = "signoff/bier_replicator.limits.toml"
+design = "designs/bier_replicator.json"
+patience = 3
+
+[files]
+synth = "build/bier_replicator/1_synth.v"
+def = "build/bier_replicator/6_final.def"
+gds = "build/bier_replicator/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bier_replicator_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bier_replicator_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fwd_engine"
+lef = "build/fwd_engine/abstract/fwd_engine.lef"
+gds = "build/fwd_engine/6_final.gds"
+lib = { slow = "build/fwd_engine/abstract/fwd_engine_slow.lib", typical = "build/fwd_engine/abstract/fwd_engine_typical.lib", fast = "build/fwd_engine/abstract/fwd_engine_fast.lib" }
+
+[[macro]]
+name = "replica_arbiter"
+lef = "build/replica_arbiter/abstract/replica_arbiter.lef"
+gds = "build/replica_arbiter/6_final.gds"
+lib = { slow = "build/replica_arbiter/abstract/replica_arbiter_slow.lib", typical = "build/replica_arbiter/abstract/replica_arbiter_typical.lib", fast = "build/replica_arbiter/abstract/replica_arbiter_fast.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the block reset is asynchronous at the pin and passes the two-flop reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
+
+[power]
+mode = "func"
+workload = "test=workload"

@@ -1,0 +1,31 @@
+include = "signoff/fwd_engine.limits.toml"
+design = "designs/fwd_engine.json"
+
+[files]
+synth = "build/fwd_engine/1_synth.v"
+def = "build/fwd_engine/6_final.def"
+gds = "build/fwd_engine/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fwd_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fwd_engine_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
