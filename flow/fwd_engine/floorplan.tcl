@@ -1,0 +1,135 @@
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+
+# standard-cell area once the flops are scan flops
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set twin [scan_twin $master]
+  if {$twin ne "" && ![scan_excluded [$inst getName]]} {
+    set master $twin
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+}
+
+# macro columns, west to east
+# facing pairs: the FN column has its pins on its east edge and the N column on its west edge,
+# with a logic stripe between them; the neighbor-word macros stand two to a column
+proc find_macros {master pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  if {[llength $found] != 4} {
+    error "expected four $master macros named $pattern, found [llength $found]"
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+set low [find_macros fakeram_256x128 u_bank*.u_mask_lo.u_macro]
+set high [find_macros fakeram_256x128 u_bank*.u_mask_hi.u_macro]
+set word [find_macros fakeram7_256x32 u_bank*.u_word.u_macro]
+
+set columns [list \
+  MY [lrange $low 0 0] R0 [lrange $low 1 1] \
+  MY [lrange $low 2 2] R0 [lrange $low 3 3] \
+  MY [lrange $word 0 1] R0 [lrange $word 2 3] \
+  MY [lrange $high 0 0] R0 [lrange $high 1 1] \
+  MY [lrange $high 2 2] R0 [lrange $high 3 3]]
+
+# the control stripe between the word columns takes the issue, pick, grant and compare logic
+set stripe_weights {1.0 1.0 1.6 1.0 1.0}
+
+# column widths in whole sites
+set macro_sites 0
+set macro_height 0.0
+foreach {orientation insts} $columns {
+  set column_height 0.0
+  foreach inst $insts {
+    set column_height [expr {$column_height + double([[$inst getMaster] getHeight]) / $micron}]
+  }
+  set width [expr {double([[[lindex $insts 0] getMaster] getWidth]) / $micron}]
+  incr macro_sites [expr {int(ceil($width / $site_width - 1e-6))}]
+  set macro_height [expr {max($macro_height, $column_height)}]
+}
+set macro_width [expr {$macro_sites * $site_width}]
+set halo_sites [expr {int(ceil($macro_halo / $site_width - 1e-6))}]
+set stripe_count [llength $stripe_weights]
+
+# core height
+# macro pins lie on the 48 nm M4 track grid, so the macro row's lower edge must too; counted
+# from the die origin in 270 nm rows, that holds at every eighth row
+set margin_rows 4
+set margin [expr {$margin_rows * $row_height}]
+set core_rows [expr {int(ceil(($macro_height + $macro_halo + $port_rows_height) / $row_height))}]
+while {($core_rows + $margin_rows) % 8} {
+  incr core_rows
+}
+set core_height [expr {$core_rows * $row_height}]
+
+# core width from the utilization over the rows left beside and below the macros
+set blocked [expr {($macro_width + 2 * $stripe_count * $halo_sites * $site_width) * ($macro_height + $macro_halo)}]
+set core_width [expr {($cell_area / $utilization + $blocked) / $core_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+puts [format "floorplan: cell area %.1f um2, core %.2f x %.2f um" $cell_area $core_width $core_height]
+
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+  -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# macros
+set core_sites [expr {int(round($core_width / $site_width))}]
+set stripe_sites [expr {$core_sites - $macro_sites - 2 * $stripe_count * $halo_sites}]
+set weight_total [tcl::mathop::+ {*}$stripe_weights]
+set core_top [expr {$margin + $core_height}]
+set site 0
+set stripe 0
+foreach {orientation insts} $columns {
+  set y $core_top
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set y [expr {$y - double([$master getHeight]) / $micron}]
+    place_macro -macro_name [$inst getName] -location [list [expr {$margin + $site * $site_width}] $y] \
+      -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+  }
+  incr site [expr {int(ceil(double([$master getWidth]) / $micron / $site_width - 1e-6))}]
+  if {$orientation eq "MY"} {
+    set share [expr {[lindex $stripe_weights $stripe] / $weight_total}]
+    incr site [expr {2 * $halo_sites + int(floor($share * $stripe_sites))}]
+    incr stripe
+  }
+}
+
+# pins
+# every signal pin is on the south edge, which faces the top's middle band (the southern copies are
+# mirrored about x): header ports at the west end, replica ports at the east end, clock in the middle
+proc port_names {patterns} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  return $names
+}
+set west_end [expr {0.40 * $die_width}]
+set east_start [expr {0.56 * $die_width}]
+set_io_pin_constraint -pin_names [port_names {in_* cfg_done ctx_free}] -region bottom:0-$west_end
+set_io_pin_constraint -pin_names [port_names {rst_n scan_*}] -region bottom:$west_end-$east_start
+set_io_pin_constraint -pin_names [port_names {rep_*}] -region bottom:$east_start-$die_width
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set middle [lindex $tracks [expr {[llength $tracks] / 2}]]
+place_pin -pin_name clk -layer M5 -location [list [expr {$middle / double($micron)}] 0.042] -pin_size {0.024 0.084}
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2

@@ -1,0 +1,90 @@
+set build $::env(BUILD)
+set level $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+
+# the top also reads the partitions' abstracts
+proc read_libraries {} {
+  read_lef $::env(TECH_LEF)
+  foreach file [concat $::env(SC_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
+    read_lef $file
+  }
+  foreach file [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES) $::env(BLOCK_LIB_FILES)] {
+    read_liberty $file
+  }
+}
+
+# a constraint query that matches nothing stops the run, where the timer would only warn
+proc read_constraints {file} {
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$command ::loose_$command
+    proc ::$command {args} [string map [list @ $command % $file] {
+      if {"-of_objects" ni $args && "-quiet" ni $args} {
+        set options [lsearch -all -inline -regexp $args {^-}]
+        foreach word [lsearch -all -inline -regexp -not $args {^-}] {
+          foreach pattern $word {
+            if {![llength [::loose_@ -quiet {*}$options $pattern]]} {
+              error "%: @ $pattern matches nothing"
+            }
+          }
+        }
+      }
+      return [::loose_@ {*}$args]
+    }]
+  }
+  set status [catch {read_sdc $file} message]
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$command {}
+    rename ::loose_$command ::$command
+  }
+  if {$status} {
+    error $message
+  }
+}
+
+proc open_stage {name} {
+  read_libraries
+  read_db $::build/$name.odb
+  read_constraints $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  uplevel #0 source $::level_dir/setup.tcl
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+}
+
+# tool hooks, named by the make include
+proc run_hook {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    source $::env($name)
+  }
+}
+
+proc report_stage {name} {
+  set file $::build/reports/$name.rpt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $file
+  report_checks -path_delay min -group_path_count 2 -digits 1 >> $file
+  report_worst_slack -max -digits 1 >> $file
+  report_tns -digits 1 >> $file
+  report_design_area >> $file
+  puts "$name: worst setup slack [format %.1f [worst_slack -max]] ps"
+}
+
+# instances kept out of the scan chains, such as the reset synchronizer
+proc scan_excluded {name} {
+  foreach pattern $::scan_exclude {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the scan flop of the same drive and threshold voltage, or nothing
+proc scan_twin {master} {
+  if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(.*)$} [$master getName] -> drive vt]} {
+    return ""
+  }
+  return [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+}
