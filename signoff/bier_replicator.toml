@@ -15,6 +15,12 @@ sdc = ["constraints/bier_replicator_func.sdc"]
 name = "shift"
 sdc = ["constraints/bier_replicator_shift.sdc"]
 
+# the header parser and egress queue drive and load the pins through buffers of this size
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 [[macro]]
 name = "fakeram_256x128"
 

@@ -14,6 +14,22 @@ sdc = ["constraints/fwd_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/fwd_engine_shift.sdc"]
 
+# partition ports are registered on both sides, so the top's wiring has 30% of the period each way
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+against = "mean"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 [[macro]]
 name = "fakeram_256x128"
 
