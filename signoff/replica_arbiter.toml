@@ -30,6 +30,13 @@ modes = ["shift"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# the engines' SRAMs are not in the arbiter; the top's bench, which tests it in place, needs their models
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
