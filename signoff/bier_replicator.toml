@@ -15,9 +15,27 @@ sdc = ["constraints/bier_replicator_func.sdc"]
 name = "shift"
 sdc = ["constraints/bier_replicator_shift.sdc"]
 
-# the header parser and egress queue drive and load the pins through buffers of this size
+# the header parser and egress queue drive and load the pins through buffers of this size, and
+# the scan ports and hdr_ready, which have no budget of their own, get the 30% of a registered port
 [[timing.port]]
 name = ["*"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# hdr_ready comes from a flip-flop beside its pin and takes the lanes' output share
+[[timing.port]]
+name = ["hdr_ready"]
+modes = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 

@@ -20,13 +20,14 @@ name = ["*"]
 modes = ["func"]
 input_pct = [0, 30]
 output_pct = [0, 30]
-against = "mean"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
