@@ -76,7 +76,6 @@ module bier_replicator
   logic              link_valid_q;
   logic              link_cfg_q;
   logic [BEAT_W-1:0] link_data_q;
-  logic              link_si_high;
   logic              link_empty;
   logic [PARITY_W-1:0] link_parity;
 
@@ -103,14 +102,12 @@ module bier_replicator
     link_data_q <= hdr_data;
   end
 
-  assign link_si_high = link_data_q[SUBDOMAIN_LSB-1:SI_LSB+SET_W] != '0;
   assign link_empty = link_data_q[BITSTRING_W-1:0] == '0;
   assign link_parity = entry_parity(link_data_q);
 
   // skid buffer
   // every link beat is written, and one taken at once from the link register is retired in the same cycle
   logic [SKID_DEPTH-1:0]   skid_cfg;
-  logic [SKID_DEPTH-1:0]   skid_si_high;
   logic [SKID_DEPTH-1:0]   skid_empty;
   logic [BEAT_W-1:0]       skid_data [SKID_DEPTH];
   logic [PARITY_W-1:0]     skid_parity [SKID_DEPTH];
@@ -122,7 +119,6 @@ module bier_replicator
   for (genvar k = 0; k < SKID_DEPTH; k++) begin : g_skid
     logic              skid_clk;
     logic              cfg_q;
-    logic              si_high_q;
     logic              empty_q;
     logic [BEAT_W-1:0] data_q;
     logic [PARITY_W-1:0] parity_q;
@@ -136,14 +132,12 @@ module bier_replicator
 
     always_ff @(posedge skid_clk) begin
       cfg_q <= link_cfg_q;
-      si_high_q <= link_si_high;
       empty_q <= link_empty;
       data_q <= link_data_q;
       parity_q <= link_parity;
     end
 
     assign skid_cfg[k] = cfg_q;
-    assign skid_si_high[k] = si_high_q;
     assign skid_empty[k] = empty_q;
     assign skid_data[k] = data_q;
     assign skid_parity[k] = parity_q;
@@ -154,7 +148,6 @@ module bier_replicator
   logic [SKID_DEPTH-1:0] head_entry_q;
   logic                  head_valid;
   logic                  head_cfg;
-  logic                  head_si_high;
   logic                  head_empty;
   logic [BEAT_W-1:0]     head_data;
   logic [PARITY_W-1:0]   head_parity;
@@ -163,13 +156,11 @@ module bier_replicator
 
   always_comb begin
     head_cfg = head_link_q && link_cfg_q;
-    head_si_high = head_link_q && link_si_high;
     head_empty = head_link_q && link_empty;
     head_data = head_link_q ? link_data_q : '0;
     head_parity = head_link_q ? link_parity : '0;
     for (int k = 0; k < SKID_DEPTH; k++) begin
       head_cfg = head_cfg || (head_entry_q[k] && skid_cfg[k]);
-      head_si_high = head_si_high || (head_entry_q[k] && skid_si_high[k]);
       head_empty = head_empty || (head_entry_q[k] && skid_empty[k]);
       head_data = head_data | (head_entry_q[k] ? skid_data[k] : '0);
       head_parity = head_parity | (head_entry_q[k] ? skid_parity[k] : '0);
@@ -179,6 +170,33 @@ module bier_replicator
   assign head_valid = !head_link_q || link_valid_q;
   assign head_op = head_data[CFG_OP_LSB +: 2];
   assign head_engine = head_data[CFG_ENGINE_LSB +: ENGINE_W];
+
+  // table set of the head, matched against the registered tags
+  logic [SETS-1:0]                  tag_valid_q;
+  logic [SUBDOMAIN_W-1:0]           tag_subdomain_q [SETS];
+  logic [SI_W-1:0]                  tag_si_q [SETS];
+  logic [SETS-1:0][SET_TAG_W-1:0]   set_tags;
+  logic [SETS-1:0]                  set_match;
+  logic                             matched;
+  logic [SET_W-1:0]                 head_set;
+
+  for (genvar k = 0; k < SETS; k++) begin : g_match
+    assign set_tags[k] = {tag_valid_q[k], tag_subdomain_q[k], tag_si_q[k]};
+    assign set_match[k] = tag_valid_q[k] && tag_subdomain_q[k] == head_data[SUBDOMAIN_LSB +: SUBDOMAIN_W]
+                          && tag_si_q[k] == head_data[SI_LSB +: SI_W];
+  end
+
+  // lowest matching set
+  always_comb begin
+    head_set = '0;
+    for (int k = SETS - 1; k >= 0; k--) begin
+      if (set_match[k]) begin
+        head_set = SET_W'(k);
+      end
+    end
+  end
+
+  assign matched = set_match != '0;
 
   // engine bookkeeping
   logic [ENGINES-1:0]  ctx_free_q;
@@ -215,42 +233,83 @@ module bier_replicator
 
   // head decision
   logic               handle;
-  logic               drop_si;
+  logic               drop_unmatched;
   logic               drop_empty;
   logic               steer;
   logic               pop;
   logic [ENGINES-1:0] cfg_targets;
   logic [ENGINES-1:0] dispatch;
   logic [ENGINES-1:0] steered;
+  logic               tag_write_op;
 
   assign handle = head_valid && outstanding == '0;
-  assign drop_si = !head_cfg && head_si_high;
-  assign drop_empty = !head_cfg && !head_si_high && head_empty;
-  assign steer = !head_cfg && !head_si_high && !head_empty;
-  assign cfg_targets = (head_op == OP_WRITE || head_op == OP_INJECT) ? '1 : ENGINES'(1) << head_engine;
-  assign pop = handle && (head_cfg || drop_si || drop_empty || engine_open != '0);
+  assign drop_unmatched = !head_cfg && !matched;
+  assign drop_empty = !head_cfg && matched && head_empty;
+  assign steer = !head_cfg && matched && !head_empty;
+  assign pop = handle && (head_cfg || drop_unmatched || drop_empty || engine_open != '0);
+
+  // a tag write reaches no engine
+  assign tag_write_op = head_op == OP_WRITE && head_data[CFG_TAG_WRITE_BIT];
+
+  always_comb begin
+    if (tag_write_op) begin
+      cfg_targets = '0;
+    end else if (head_op == OP_WRITE || head_op == OP_INJECT) begin
+      cfg_targets = '1;
+    end else begin
+      cfg_targets = ENGINES'(1) << head_engine;
+    end
+  end
+
   assign steered = (handle && steer) ? steer_choice : '0;
   assign dispatch = (handle && head_cfg) ? cfg_targets : steered;
 
+  // tag writes
+  // a tag write completes in the cycle it is handled, and the beat behind it is handled one
+  // cycle later at the earliest, so a header behind it always matches against the new tag
+  logic             tag_write;
+  logic [SET_W-1:0] tag_set;
+
+  assign tag_write = handle && head_cfg && tag_write_op;
+  assign tag_set = head_data[CFG_ADDR_LSB + POSITION_W +: SET_W];
+
+  for (genvar k = 0; k < SETS; k++) begin : g_tag
+    always_ff @(posedge clk) begin
+      if (!rst_q) begin
+        tag_valid_q[k] <= 1'b1;
+        tag_subdomain_q[k] <= '0;
+        tag_si_q[k] <= SI_W'(k);
+      end else if (tag_write && tag_set == SET_W'(k)) begin
+        tag_valid_q[k] <= head_data[CFG_VALID_BIT];
+        tag_subdomain_q[k] <= head_data[SI_W +: SUBDOMAIN_W];
+        tag_si_q[k] <= head_data[SI_W-1:0];
+      end
+    end
+  end
+
   // dispatch data
   logic [BEAT_W-1:0] dispatch_data;
-  logic [STATUS_COUNTER_W-1:0] si_drops_q;
+  logic [STATUS_COUNTER_W-1:0] unmatched_drops_q;
   logic [STATUS_COUNTER_W-1:0] empty_drops_q;
-  logic [STATUS_COUNTER_W-1:0] si_drops;
+  logic [STATUS_COUNTER_W-1:0] unmatched_drops;
   logic [STATUS_COUNTER_W-1:0] empty_drops;
-  logic                        drop_si_q;
+  logic                        drop_unmatched_q;
   logic                        drop_empty_q;
   logic              dispatch_clk;
 
   always_comb begin
     dispatch_data = head_data;
+    if (!head_cfg) begin
+      dispatch_data[SUBDOMAIN_LSB +: SUBDOMAIN_W] = SUBDOMAIN_W'(head_set);
+    end
     if (head_cfg && head_op == OP_WRITE) begin
       dispatch_data[CFG_PARITY_LSB +: PARITY_W] = head_parity;
     end
     if (head_cfg && head_op == OP_STATUS) begin
-      dispatch_data[STATUS_SI_DROPS_LSB +: STATUS_COUNTER_W] = si_drops;
+      dispatch_data[STATUS_UNMATCHED_DROPS_LSB +: STATUS_COUNTER_W] = unmatched_drops;
       dispatch_data[STATUS_EMPTY_DROPS_LSB +: STATUS_COUNTER_W] = empty_drops;
       dispatch_data[STATUS_FREE_LSB +: FREE_W] = free_count_q[head_engine];
+      dispatch_data[SET_TAGS_DATA_LSB +: SETS * SET_TAG_W] = set_tags;
     end
   end
 
@@ -304,19 +363,19 @@ module bier_replicator
   // drop counters
   // a drop is added one cycle late, to keep the head decision off the increment, and the
   // counts read by a status beat include that pending drop
-  assign si_drops = si_drops_q + STATUS_COUNTER_W'(drop_si_q);
+  assign unmatched_drops = unmatched_drops_q + STATUS_COUNTER_W'(drop_unmatched_q);
   assign empty_drops = empty_drops_q + STATUS_COUNTER_W'(drop_empty_q);
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      drop_si_q <= 1'b0;
+      drop_unmatched_q <= 1'b0;
       drop_empty_q <= 1'b0;
-      si_drops_q <= '0;
+      unmatched_drops_q <= '0;
       empty_drops_q <= '0;
     end else begin
-      drop_si_q <= handle && drop_si;
+      drop_unmatched_q <= handle && drop_unmatched;
       drop_empty_q <= handle && drop_empty;
-      si_drops_q <= si_drops;
+      unmatched_drops_q <= unmatched_drops;
       empty_drops_q <= empty_drops;
     end
   end
@@ -350,7 +409,7 @@ module bier_replicator
     end
   end
 
-  skid_overflow : assert property (@(posedge clk) disable iff (!rst_q) !(link_valid_q && skid_count_q == SKID_COUNT_W'(SKID_DEPTH)));
+  skid_overflow : assert property (@(posedge clk) disable iff (rst_q !== 1'b1) !(link_valid_q && skid_count_q == SKID_COUNT_W'(SKID_DEPTH)));
 
   // partitions
   fwd_engine u_engine0 (

@@ -19,6 +19,8 @@ package bier_pkg;
   localparam int SI_LSB = 256;
   localparam int SUBDOMAIN_LSB = 264;
   localparam int HANDLE_LSB = 272;
+  localparam int SI_W = SUBDOMAIN_LSB - SI_LSB;
+  localparam int SUBDOMAIN_W = HANDLE_LSB - SUBDOMAIN_LSB;
 
   // forwarding table
   localparam int QUARTERS = 4;
@@ -31,6 +33,7 @@ package bier_pkg;
   localparam int CFG_OP_LSB = 265;
   localparam int CFG_ADDR_LSB = 267;
   localparam int CFG_ENGINE_LSB = 277;
+  localparam int CFG_TAG_WRITE_BIT = 277;
   localparam int CFG_PARITY_LSB = 279;
 
   localparam logic [1:0] OP_WRITE = 2'd0;
@@ -50,11 +53,18 @@ package bier_pkg;
   localparam logic [1:0] KIND_TABLE = 2'd1;
   localparam logic [1:0] KIND_STATUS = 2'd2;
 
+  // set tag, {valid, sub-domain, SI}
+  localparam int SET_TAG_W = 1 + SUBDOMAIN_W + SI_W;
+
   // status readback fields kept by the top
   localparam int STATUS_COUNTER_W = 16;
-  localparam int STATUS_SI_DROPS_LSB = 0;
+  localparam int STATUS_UNMATCHED_DROPS_LSB = 0;
   localparam int STATUS_EMPTY_DROPS_LSB = 16;
   localparam int STATUS_FREE_LSB = 32;
+  localparam int STATUS_SET_TAGS_LSB = 136;
+
+  // the top passes the set tags to the engine in these bits of a status beat
+  localparam int SET_TAGS_DATA_LSB = 36;
 
   // status readback fields kept by the engine
   localparam int STATUS_PARITY_LSB = 48;

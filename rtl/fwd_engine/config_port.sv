@@ -124,6 +124,7 @@ module config_port
     status_data[STATUS_DONE_LSB +: STATUS_COUNTER_W] = done_count_q;
     status_data[STATUS_QUEUED_LSB +: STATUS_COUNTER_W] = queued_count_q;
     status_data[STATUS_BUSY_LSB +: CONTEXTS] = busy_q;
+    status_data[STATUS_SET_TAGS_LSB +: SETS * SET_TAG_W] = in_data_q[SET_TAGS_DATA_LSB +: SETS * SET_TAG_W];
   end
 
   always_comb begin
@@ -167,7 +168,7 @@ module config_port
     end
   end
 
-  one_operation: assert property (@(posedge clk) disable iff (!rst_q)
+  one_operation: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
     cfg_valid |-> !access_q && !readback_valid_q && !read_sent_q && !read_returned_q);
 
 endmodule

@@ -8,6 +8,7 @@ module context_store
   input  logic                   load_valid,
   input  logic [BITSTRING_W-1:0] load_residual,
   input  logic [SET_W-1:0]       load_set,
+  input  logic [SI_W-1:0]        load_si,
   input  logic [HANDLE_W-1:0]    load_handle,
 
   output logic                   issue_valid_q,
@@ -23,7 +24,7 @@ module context_store
   input  logic                   retire_commit,
   input  logic                   retire_release,
   input  logic [BITSTRING_W-1:0] retire_residual,
-  output logic [SET_W-1:0]       retire_set,
+  output logic [SI_W-1:0]        retire_si,
   output logic [HANDLE_W-1:0]    retire_handle,
 
   output logic [CONTEXTS-1:0]    busy_q
@@ -33,6 +34,7 @@ module context_store
   logic [CONTEXTS-1:0]    after_last_q;
   logic [BITSTRING_W-1:0] stored_residual [CONTEXTS];
   logic [SET_W-1:0]       stored_set [CONTEXTS];
+  logic [SI_W-1:0]        stored_si [CONTEXTS];
   logic [HANDLE_W-1:0]    stored_handle [CONTEXTS];
 
   logic [CONTEXTS-1:0]    load_select;
@@ -84,6 +86,7 @@ module context_store
     logic                   header_clk;
     logic [BITSTRING_W-1:0] residual_q;
     logic [SET_W-1:0]       set_q;
+    logic [SI_W-1:0]        si_q;
     logic [HANDLE_W-1:0]    handle_q;
 
     assign residual_enable = load_select[c] | (retire_commit & retire_context_q[c]);
@@ -108,11 +111,13 @@ module context_store
 
     always_ff @(posedge header_clk) begin
       set_q <= load_set;
+      si_q <= load_si;
       handle_q <= load_handle;
     end
 
     assign stored_residual[c] = residual_q;
     assign stored_set[c] = set_q;
+    assign stored_si[c] = si_q;
     assign stored_handle[c] = handle_q;
   end
 
@@ -121,13 +126,13 @@ module context_store
     issue_residual = '0;
     issue_set = '0;
     merge_residual = '0;
-    retire_set = '0;
+    retire_si = '0;
     retire_handle = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
       issue_residual |= stored_residual[c] & {BITSTRING_W{issue_select[c]}};
       issue_set |= stored_set[c] & {SET_W{issue_select[c]}};
       merge_residual |= stored_residual[c] & {BITSTRING_W{merge_context_q[c]}};
-      retire_set |= stored_set[c] & {SET_W{retire_context_q[c]}};
+      retire_si |= stored_si[c] & {SI_W{retire_context_q[c]}};
       retire_handle |= stored_handle[c] & {HANDLE_W{retire_context_q[c]}};
     end
   end
@@ -150,24 +155,24 @@ module context_store
 
   // loop rules
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_loop_check
-    issue_when_ready: assert property (@(posedge clk) disable iff (!rst_q)
+    issue_when_ready: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
       issue_select[c] |-> busy_q[c] && !in_flight_q[c]);
 
     // a reset inside the six cycles cancels the issue, so its retire is not expected
-    retire_six_after_issue: assert property (@(posedge clk) disable iff (!rst_q)
+    retire_six_after_issue: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
       $past(issue_select[c], 6) && $past(rst_q, 6) && $past(rst_q, 5) && $past(rst_q, 4)
         && $past(rst_q, 3) && $past(rst_q, 2) && $past(rst_q, 1)
       |-> retire_valid_q && retire_context_q[c]);
 
-    issue_six_before_retire: assert property (@(posedge clk) disable iff (!rst_q)
+    issue_six_before_retire: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
       retire_valid_q && retire_context_q[c] |-> $past(issue_select[c], 6));
 
-    issue_seven_apart: assert property (@(posedge clk) disable iff (!rst_q)
+    issue_seven_apart: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
       issue_select[c] |-> !($past(issue_select[c], 1) || $past(issue_select[c], 2) || $past(issue_select[c], 3)
                             || $past(issue_select[c], 4) || $past(issue_select[c], 5) || $past(issue_select[c], 6)));
   end
 
-  load_into_free: assert property (@(posedge clk) disable iff (!rst_q)
+  load_into_free: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
     load_valid |-> !(&busy_q));
 
 endmodule

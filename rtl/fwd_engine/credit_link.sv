@@ -81,7 +81,7 @@ module credit_link
     rep_data1_q <= second_beat;
   end
 
-  credit_bound: assert property (@(posedge clk) disable iff (!rst_q)
+  credit_bound: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
     credit_q[0] <= CREDIT_W'(SLOT_DEPTH) && credit_q[1] <= CREDIT_W'(SLOT_DEPTH));
 
 endmodule

@@ -104,7 +104,7 @@ module fwd_engine
   logic                                      retire_commit;
   logic                                      retire_release;
   logic [TOTAL_W-1:0]                        replica_total;
-  logic [SET_W-1:0]                          retire_set;
+  logic [SI_W-1:0]                           retire_si;
   logic [HANDLE_W-1:0]                       retire_handle;
 
   logic                                      readback_valid_q;
@@ -162,13 +162,15 @@ module fwd_engine
   );
 
   // s0 issue and s1 pick
+  // the top sends a header with its table set in the low bits of the sub-domain field
   context_store u_contexts (
     .clk             (clk),
     .rst_q           (rst_q),
     .scan_en         (scan_en),
     .load_valid      (in_valid_q && !in_cfg_q),
     .load_residual   (in_data_q[BITSTRING_W-1:0]),
-    .load_set        (in_data_q[SI_LSB +: SET_W]),
+    .load_set        (in_data_q[SUBDOMAIN_LSB +: SET_W]),
+    .load_si         (in_data_q[SI_LSB +: SI_W]),
     .load_handle     (in_data_q[HANDLE_LSB +: HANDLE_W]),
     .issue_valid_q   (issue_valid_q),
     .issue_context_q (issue_context_q),
@@ -181,7 +183,7 @@ module fwd_engine
     .retire_commit   (retire_commit),
     .retire_release  (retire_release),
     .retire_residual (next_residual_q),
-    .retire_set      (retire_set),
+    .retire_si       (retire_si),
     .retire_handle   (retire_handle),
     .busy_q          (busy_q)
   );
@@ -360,7 +362,8 @@ module fwd_engine
     .replica_q         (replica_q),
     .replica_neighbor_q(replica_neighbor_q),
     .replica_nonzero_q (replica_nonzero_q),
-    .retire_set        (retire_set),
+    .retire_context_q  (retire_context_q),
+    .retire_si         (retire_si),
     .retire_handle     (retire_handle),
     .retire_commit     (retire_commit),
     .replica_total     (replica_total),
@@ -447,7 +450,7 @@ module fwd_engine
   // chains are stitched after placement
   assign scan_out = '0;
 
-  announce_alone: assert property (@(posedge clk) disable iff (!rst_q)
+  announce_alone: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
     !(announce && retire_release));
 
 endmodule

@@ -10,10 +10,11 @@ module replica_queue
   output logic                                   readback_taken,
 
   input  logic                                   retire_valid_q,
+  input  logic [CONTEXTS-1:0]                    retire_context_q,
   input  logic [PICKS-1:0][BITSTRING_W-1:0]      replica_q,
   input  logic [PICKS-1:0][NEIGHBOR_W-1:0]       replica_neighbor_q,
   input  logic [PICKS-1:0]                       replica_nonzero_q,
-  input  logic [SET_W-1:0]                       retire_set,
+  input  logic [SI_W-1:0]                        retire_si,
   input  logic [HANDLE_W-1:0]                    retire_handle,
   output logic                                   retire_commit,
   output logic [$clog2(PICKS+1)-1:0]             replica_total,
@@ -34,7 +35,11 @@ module replica_queue
   logic [INDEX_W-1:0]              head_q;
   logic [INDEX_W-1:0]              tail_q;
   logic [COUNT_W-1:0]              free_q;
+  logic [CONTEXTS-1:0]             record_q;
 
+  logic                            recorded;
+  logic                            own_retire;
+  logic [COUNT_W-1:0]              retire_need;
   logic [COUNT_W-1:0]              room;
   logic [PICKS-1:0][TOTAL_W-1:0]   rank;
   logic [PICKS-1:0][INDEX_W-1:0]   replica_index;
@@ -42,8 +47,12 @@ module replica_queue
   logic [LANE_W-1:BODY_W]          replica_common;
   logic [COUNT_W-1:0]              written;
 
+  // while a context is recorded, readbacks and other contexts leave PICKS entries free for it
+  assign recorded = record_q != '0;
+  assign own_retire = (record_q & retire_context_q) != '0;
+
   // readback first, then the whole iteration or nothing
-  assign readback_taken = readback_valid_q && free_q != '0;
+  assign readback_taken = readback_valid_q && free_q > (recorded ? COUNT_W'(PICKS) : '0);
   assign room = free_q - COUNT_W'(readback_taken);
 
   always_comb begin
@@ -54,7 +63,8 @@ module replica_queue
     end
   end
 
-  assign retire_commit = retire_valid_q && COUNT_W'(replica_total) <= room;
+  assign retire_need = COUNT_W'(replica_total) + ((recorded && !own_retire) ? COUNT_W'(PICKS) : '0);
+  assign retire_commit = retire_valid_q && retire_need <= room;
   assign written = COUNT_W'(readback_taken) + (retire_commit ? COUNT_W'(replica_total) : '0);
 
   // write steering
@@ -66,7 +76,7 @@ module replica_queue
     end
   end
 
-  assign replica_common = {KIND_REPLICA, (LANE_KIND_LSB - LANE_SI_LSB)'(retire_set), retire_handle};
+  assign replica_common = {KIND_REPLICA, retire_si, retire_handle};
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
     logic              readback_select;
@@ -111,6 +121,17 @@ module replica_queue
     assign entry[e] = entry_q;
   end
 
+  // the first context refused for room is recorded until its iteration is queued
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      record_q <= '0;
+    end else if (retire_valid_q && !retire_commit && !recorded) begin
+      record_q <= retire_context_q;
+    end else if (retire_commit && own_retire) begin
+      record_q <= '0;
+    end
+  end
+
   // pointers wrap by overflow, which needs a power-of-two depth
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -129,7 +150,24 @@ module replica_queue
   assign head_beat = entry[head_q];
   assign second_beat = entry[head_q + INDEX_W'(second_skip)];
 
-  queue_bounds: assert property (@(posedge clk) disable iff (!rst_q)
+  queue_bounds: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
     queue_count_q + free_q == COUNT_W'(QUEUE_DEPTH) && COUNT_W'(pop_count) <= queue_count_q);
+
+  // record rules
+  readback_leaves_reserve: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    recorded && readback_taken |-> free_q - 1'b1 >= COUNT_W'(PICKS));
+
+  other_leaves_reserve: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    recorded && retire_commit && !own_retire |-> free_q - written >= COUNT_W'(PICKS));
+
+  // once PICKS entries are free they stay free, so the recorded context is queued at its next S6,
+  // within 14 cycles because at most seven other contexts issue ahead of it and six stages follow
+  record_bound: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    $past(recorded && free_q >= COUNT_W'(PICKS), 14)
+      && $past(recorded, 13) && $past(recorded, 12) && $past(recorded, 11) && $past(recorded, 10)
+      && $past(recorded, 9) && $past(recorded, 8) && $past(recorded, 7) && $past(recorded, 6)
+      && $past(recorded, 5) && $past(recorded, 4) && $past(recorded, 3) && $past(recorded, 2)
+      && $past(recorded, 1)
+    |-> !recorded);
 
 endmodule

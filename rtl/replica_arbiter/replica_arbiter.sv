@@ -40,22 +40,23 @@ module replica_arbiter
 
   localparam int BUFFERS = ENGINES * SLOTS;
   localparam int ENGINE_W = $clog2(ENGINES);
+  localparam int BUFFER_W = $clog2(BUFFERS);
   localparam int POINTER_W = $clog2(SLOT_DEPTH);
   localparam int COUNT_W = $clog2(SLOT_DEPTH + 1);
   localparam int CREDIT_W = $clog2(LANE_CREDITS + 1);
 
-  function automatic logic [BUFFERS-1:0] rotate_down(input logic [BUFFERS-1:0] value, input logic [ENGINE_W-1:0] engine);
+  function automatic logic [BUFFERS-1:0] rotate_down(input logic [BUFFERS-1:0] value, input logic [BUFFER_W-1:0] first);
     logic [BUFFERS-1:0] rotated;
     for (int j = 0; j < BUFFERS; j++) begin
-      rotated[j] = value[(j + SLOTS * int'(engine)) % BUFFERS];
+      rotated[j] = value[(j + int'(first)) % BUFFERS];
     end
     return rotated;
   endfunction
 
-  function automatic logic [BUFFERS-1:0] rotate_up(input logic [BUFFERS-1:0] value, input logic [ENGINE_W-1:0] engine);
+  function automatic logic [BUFFERS-1:0] rotate_up(input logic [BUFFERS-1:0] value, input logic [BUFFER_W-1:0] first);
     logic [BUFFERS-1:0] rotated;
     for (int j = 0; j < BUFFERS; j++) begin
-      rotated[(j + SLOTS * int'(engine)) % BUFFERS] = value[j];
+      rotated[(j + int'(first)) % BUFFERS] = value[j];
     end
     return rotated;
   endfunction
@@ -165,7 +166,7 @@ module replica_arbiter
     assign head_readback[b] = entry_kind[head_ptr] != KIND_REPLICA;
     assign read_data[b] = entry_data[read_ptr_q];
 
-    overflow : assert property (@(posedge clk) disable iff (!rst_q) !(capture_valid_q[b] && count_q == COUNT_W'(SLOT_DEPTH) && !credit_return_q[b]));
+    overflow : assert property (@(posedge clk) disable iff (rst_q !== 1'b1) !(capture_valid_q[b] && count_q == COUNT_W'(SLOT_DEPTH) && !credit_return_q[b]));
   end
 
   // lane credits
@@ -196,11 +197,15 @@ module replica_arbiter
     assign lane_open[l] = lane_credits_q[l] > CREDIT_W'(lane_go_q[l]);
   end
 
-  // allocation, in buffer order starting at the round-robin engine
-  logic [ENGINE_W-1:0] engine_ptr_q;
+  // allocation
+  logic [BUFFER_W-1:0] replica_ptr_q;
+  logic [ENGINE_W-1:0] readback_ptr_q;
+  logic [BUFFER_W-1:0] readback_start;
   logic [BUFFERS-1:0]  rotated_replica;
   logic [BUFFERS-1:0]  rotated_readback;
   logic [BUFFERS-1:0]  readback_first;
+  logic [BUFFERS-1:0]  readback_select;
+  logic [ENGINE_W-1:0] readback_engine;
   logic                take_readback;
   logic [LANES-1:0]    replica_lane;
   logic [LANES-1:0]    candidate_rank [BUFFERS];
@@ -208,12 +213,27 @@ module replica_arbiter
   logic [BUFFERS-1:0]  rotated_select [LANES];
   logic [BUFFERS-1:0]  lane_select [LANES];
   logic [BUFFERS-1:0]  rotated_grant;
-  logic                any_grant;
+  logic [BUFFERS-1:0]  replica_grant;
+  logic [BUFFER_W-1:0] last_grant;
 
-  assign rotated_replica = rotate_down(head_valid & ~head_readback, engine_ptr_q);
-  assign rotated_readback = rotate_down(head_valid & head_readback, engine_ptr_q);
+  assign rotated_replica = rotate_down(head_valid & ~head_readback, replica_ptr_q);
+  assign readback_start = BUFFER_W'(readback_ptr_q) * BUFFER_W'(SLOTS);
+
+  // readbacks take turns by a pointer of their own, because the replica pointer does not move
+  // when a readback leaves and could stand at the same engine at every lane 0 credit
+  assign rotated_readback = rotate_down(head_valid & head_readback, readback_start);
   assign readback_first = rotated_readback & ~(rotated_readback - BUFFERS'(1));
+  assign readback_select = rotate_up(readback_first, readback_start);
   assign take_readback = lane_open[0] && rotated_readback != '0;
+
+  always_comb begin
+    readback_engine = '0;
+    for (int b = 0; b < BUFFERS; b++) begin
+      readback_engine |= {ENGINE_W{readback_select[b]}} & ENGINE_W'(b / SLOTS);
+    end
+  end
+
+  // replicas stay off lane 0 while any readback waits at a buffer head
   assign replica_lane = {lane_open[LANES-1:1], lane_open[0] && rotated_readback == '0};
 
   // ranks as thermometer codes, saturating at LANES
@@ -236,27 +256,68 @@ module replica_arbiter
         rotated_select[l][j] = replica_lane[l] && rotated_replica[j] && candidate_rank[j] == lane_rank[l];
       end
     end
-    if (take_readback) begin
-      rotated_select[0] = readback_first;
-    end
     for (int l = 0; l < LANES; l++) begin
       rotated_grant = rotated_grant | rotated_select[l];
-      lane_select[l] = rotate_up(rotated_select[l], engine_ptr_q);
+      lane_select[l] = rotate_up(rotated_select[l], replica_ptr_q);
       lane_grant[l] = rotated_select[l] != '0;
+    end
+    if (take_readback) begin
+      lane_select[0] = readback_select;
+      lane_grant[0] = 1'b1;
     end
   end
 
-  assign pop = rotate_up(rotated_grant, engine_ptr_q);
+  assign replica_grant = rotate_up(rotated_grant, replica_ptr_q);
+  assign pop = replica_grant | (take_readback ? readback_select : '0);
 
-  // priority moves on by one engine in every cycle that grants
-  assign any_grant = take_readback || (replica_lane != '0 && rotated_replica != '0);
+  // last replica granted
+  always_comb begin
+    last_grant = '0;
+    for (int j = 0; j < BUFFERS; j++) begin
+      if (rotated_grant[j]) begin
+        last_grant = BUFFER_W'(j);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      engine_ptr_q <= '0;
-    end else if (any_grant) begin
-      engine_ptr_q <= engine_ptr_q + 1'b1;
+      replica_ptr_q <= '0;
+    end else if (rotated_grant != '0) begin
+      replica_ptr_q <= replica_ptr_q + last_grant + BUFFER_W'(1);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      readback_ptr_q <= '0;
+    end else if (take_readback) begin
+      readback_ptr_q <= readback_engine + 1'b1;
+    end
+  end
+
+  // replica grants past a waiting head. these counters feed only the assertion, so synthesis
+  // removes them
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_wait
+    logic [BUFFER_W:0] passed_q;
+    logic [BUFFER_W:0] passed;
+
+    always_comb begin
+      passed = passed_q;
+      for (int j = 0; j < BUFFERS; j++) begin
+        passed = passed + (BUFFER_W + 1)'(replica_grant[j]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_q || replica_grant[b] || !head_valid[b] || head_readback[b]) begin
+        passed_q <= '0;
+      end else begin
+        passed_q <= passed;
+      end
+    end
+
+    replica_bound : assert property (@(posedge clk) disable iff (rst_q !== 1'b1) passed_q < (BUFFER_W + 1)'(BUFFERS));
   end
 
   // allocation register
