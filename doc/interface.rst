@@ -46,12 +46,13 @@ Bits      Field
 ========= ===========================================
 255:0     BitString
 263:256   Set identifier (SI)
-271:264   Sub-domain (ignored, carried nowhere)
+271:264   Sub-domain
 287:272   Packet handle
 ========= ===========================================
 
-A header with an SI above 3 is dropped and counted. Otherwise a header whose
-BitString is zero is dropped and counted. A dropped header takes no context and
+A header is looked up in the lowest table set whose tag is valid and equals its
+sub-domain and SI (section Table sets). A header that matches no set is dropped
+and counted. Otherwise a header whose BitString is zero is dropped and counted. A dropped header takes no context and
 makes no replica. Any other header is steered to an engine whose count of free
 contexts is nonzero, round robin starting after the engine chosen last. A header
 waits at the head of the link while no engine has a free context.
@@ -71,15 +72,17 @@ Bits      Field            Used by
 287:279   Parity           error-injection write
 ========= ================ =============================================
 
-The entry address is ``{SI[1:0], bit position[7:0]}``, so each engine holds
+The entry address is ``{set[1:0], bit position[7:0]}``, so each engine holds
 1,024 entries in four sets of 256. Fields that an operation does not use are
-ignored.
+ignored. In a write entry (operation 0), bit 277 selects a tag write
+(section Table sets), and bit 278 is reserved, written as 0 and ignored.
 
 ==== ===================== =============== ================================================== ==================
 Op   Operation             Sent to         Effect                                             Lane 0 beat
 ==== ===================== =============== ================================================== ==================
 0    Write entry           all engines     Stores mask, neighbor, valid and the parity        none
                                            computed by the block
+0    Tag write (bit 277)   no engine       Stores the tag of set 276:275                      none
 1    Read entry            engine 278:277  None                                               table readback
 2    Read status           engine 278:277  None                                               status readback
 3    Error-injection write all engines     Stores mask, neighbor, valid, and bits 287:279     none
@@ -91,6 +94,29 @@ it. A write is acknowledged once its entry is stored. A read is acknowledged onc
 its readback has entered the engine's replica queue, which can take any time
 while the lanes are stalled. No beat behind an operation is handled before the
 operation is complete.
+
+Table sets
+~~~~~~~~~~
+
+Each engine's table holds four sets of 256 entries. BIER selects a forwarding
+table by sub-domain and SI together, so the top logic keeps a tag for each set
+and chooses the set of a header when it steers the header.
+
+======== ========================= ================================
+Set      Tag after reset           Tag write field
+======== ========================= ================================
+0        valid, sub-domain 0, SI 0 SI from beat bits 7:0
+1        valid, sub-domain 0, SI 1 Sub-domain from beat bits 15:8
+2        valid, sub-domain 0, SI 2 Valid from beat bit 264
+3        valid, sub-domain 0, SI 3 Set number from beat bits 276:275
+======== ========================= ================================
+
+A header uses the lowest set whose tag is valid and whose sub-domain and SI
+equal the header's. With the tags left as after reset, a header of sub-domain 0
+uses the set given by its SI, and any other header is dropped. A tag write
+reaches no engine, stores no entry and is complete in the cycle in which it is
+handled. Two valid tags may be equal, in which case the higher set is never
+used.
 
 Parity
 ~~~~~~
@@ -104,7 +130,7 @@ Lookup and replicas
 -------------------
 
 An engine processes a header in iterations. Each iteration picks up to four set
-bits of the residual BitString and looks up the entry ``{SI[1:0], p}`` of every
+bits of the residual BitString and looks up the entry ``{set, p}`` of every
 pick ``p`` that wins its table bank. A pick that loses its bank stays in the
 residual for a later iteration and has no other effect. A granted lookup has
 exactly one of the outcomes below, tested in this order.
@@ -126,7 +152,7 @@ BitString is zero is not sent. The header is complete when its residual is zero.
 The exact picks, grants and merge are given in the Specification, section
 Iteration rule.
 
-The replicas of a header depend only on its BitString, its SI and the table,
+The replicas of a header depend only on its BitString, its set and the table,
 unless a configuration operation reaches its engine while the header is in
 flight. For any header the following hold:
 
@@ -165,7 +191,7 @@ Bits      Replica field
 255:0     BitString
 263:256   Neighbor index
 279:264   Packet handle
-287:280   SI, zero-extended (never above 3)
+287:280   SI of the header
 289:288   Kind (0)
 ========= =============================================
 
@@ -191,13 +217,13 @@ Status readback
 ~~~~~~~~~~~~~~~
 
 Counters are 16 bits wide, wrap, and are cleared only by reset. The first three
-fields are kept by the top logic and are the same in each engine's readback,
+fields and the tags are kept by the top logic and are the same in each engine's readback,
 except the free-context count, which is that of the engine read.
 
 ========= ===============================================================
 Bits      Content
 ========= ===============================================================
-15:0      Headers dropped with an SI above 3
+15:0      Headers dropped with no matching table set
 31:16     Headers dropped with a zero BitString
 35:32     Free contexts of this engine as counted by the top (0 to 8)
 47:36     zero
@@ -207,7 +233,11 @@ Bits      Content
 111:96    Headers completed
 127:112   Replicas queued (readbacks are not counted)
 135:128   Busy contexts, one bit per context
-255:136   zero
+152:136   Tag of set 0 as {valid, sub-domain[7:0], SI[7:0]}
+169:153   Tag of set 1
+186:170   Tag of set 2
+203:187   Tag of set 3
+255:204   zero
 ========= ===============================================================
 
 A failed lookup is counted once, when its iteration is retired. An iteration
@@ -239,15 +269,25 @@ Configuration access and a pick   In the same bank the configuration access wins
                                   configuration return never enters a lookup.
 Read after a write                Returns the written entry, in any engine.
 Write after a read                The read returns the old entry.
-Readback and replica on lane 0    A readback offered in the same cycle as a replica takes lane 0
-                                  first. Otherwise their order on lane 0 is free, and a readback
-                                  leaves its engine behind that engine's older replicas.
+Readback and replica on lane 0    While a readback waits at the head of an arbiter buffer, no
+                                  replica takes lane 0, so the readback leaves with the next
+                                  lane 0 credit that no other waiting readback takes. Readbacks
+                                  of several engines take lane 0 in turn. A readback leaves its
+                                  engine behind that engine's older replicas.
 Reads to two different engines    The readbacks may leave lane 0 in either order. The tag tells
                                   them apart.
 Beat in the last ready cycle      Accepted like any other. A two-entry skid buffer holds it, so
                                   no beat transferred while ``hdr_ready`` is high is lost.
 Header and configuration beats    Handled in strict link order. There is one link, so they never
                                   arrive together.
+Tag write and a header            A header behind the tag write on the link uses the new tag,
+                                  and a header ahead of it uses the old one for its whole
+                                  lookup, because the set is chosen when the header is steered.
+Replicas of many contexts         While the lanes keep returning credits, every accepted header
+contending for queue room         completes. An iteration refused for lack of queue room is
+                                  queued at the first S6 of its context after ``PICKS`` queue
+                                  entries have drained (Specification, section Replica queue
+                                  and credit link).
 Credits at reset                  Each lane count restarts at ``LANE_CREDITS`` when reset ends.
                                   The receiver shares ``rst_n``, so its free space is full at
                                   that time, and it returns no credit for a beat taken before

@@ -58,7 +58,7 @@ of the package ``bier_pkg``, and no parameter is overridden at any instance.
 =================== ======= ==================================================
 Constant            Value   Meaning
 =================== ======= ==================================================
-``PICKS``           4       Picks per iteration (2 to 4 accepted)
+``PICKS``           2       Picks per iteration (2 to 4 accepted, section Sizing)
 ``CONTEXTS``        8       Header contexts per engine
 ``BANKS``           4       Table banks per engine
 ``QUEUE_DEPTH``     8       Replica queue entries per engine
@@ -109,7 +109,7 @@ Contexts and issue
 
 An engine holds eight header contexts. A header is loaded into the lowest free
 context, which then holds the residual BitString (initially the BitString),
-``SI[1:0]`` and the handle. One context issues per cycle into a seven-stage
+the table set chosen by the top, the 8-bit SI and the handle. One context issues per cycle into a seven-stage
 loop. A context is ready from the cycle after it is loaded or after its S6, and
 S0 chooses among the ready contexts round robin.
 
@@ -142,7 +142,7 @@ The residual ``R`` is split into four quarters, quarter ``q`` holding bits
 bit. The picks are the candidates of the first ``PICKS`` non-empty quarters in
 quarter order, so at ``PICKS`` = 4 each non-empty quarter gives one pick.
 
-Pick ``p`` belongs to bank ``p[1:0]`` and reads SRAM row ``{SI[1:0], p[7:2]}``.
+Pick ``p`` belongs to bank ``p[1:0]`` and reads SRAM row ``{set, p[7:2]}``.
 In each bank a configuration access wins first, and then the pick of the lowest
 quarter. A granted flag per bank travels with the return. A return whose pick was
 not granted is ignored, whether the bank was idle or taken by a configuration
@@ -175,6 +175,17 @@ the next residual is zero. If the queue has no room, nothing is written and the
 old residual stays, so the iteration repeats with the same picks. A repeated
 iteration counts nothing.
 
+Room is not shared fairly by this rule alone. Under egress congestion a context
+whose iteration needs more entries than the others' can find the queue short at
+every S6, while other contexts take each entry as it frees. The first context
+refused for room is therefore recorded. While a context is recorded, a readback
+and the iteration of any other context enter the queue only if at least
+``PICKS`` entries stay free after they enter, and otherwise the readback waits
+and the iteration repeats. The recorded context's own iteration enters as soon
+as its replicas fit, which is at its first S6 after ``PICKS`` entries have
+drained, and the record is then cleared. Only one context is recorded at a time,
+and reset clears the record.
+
 An iteration that is not repeated clears at least one bit unless a
 configuration access took the one bank of all its picks. A configuration access
 holds a bank for one cycle and operations come one at a time, so each context
@@ -186,7 +197,8 @@ Replica queue and credit link
 The replica queue holds ``QUEUE_DEPTH`` (8) beats of 290 bits. It takes up to
 ``PICKS`` replicas and one readback per cycle and sends up to two beats per
 cycle, oldest first. No queue entries are reserved at issue. A waiting readback
-takes its entry before S6 checks for room.
+takes its entry before S6 checks for room, under the same recorded-context rule
+as an iteration (section Iteration rule).
 
 The credit link to the arbiter has two independent slots. The engine keeps one
 credit counter per slot, set to ``SLOT_DEPTH`` (4) at reset. Each cycle the
@@ -304,16 +316,21 @@ only while the skid buffer, counting the beat just transferred, will hold fewer
 than two beats, and only once all engines have pulsed ``ctx_free`` at least once.
 
 Beats are handled in order from the head of the skid buffer, or straight from
-the link register when the skid buffer is empty, one per cycle at most. A header
-is dropped and counted if its SI is above 3, or else if its BitString is zero.
-Otherwise it is steered to an engine whose free-context count is nonzero, round
+the link register when the skid buffer is empty, one per cycle at most. The top
+keeps the tags of the four table sets (Interface, section Table sets). A header
+takes the lowest set whose valid tag equals its sub-domain and SI. It is dropped
+and counted if no set matches, or else if its BitString is zero. Otherwise it is
+steered to an engine whose free-context count is nonzero, round
 robin starting after the engine chosen last, and that count is decremented. If
 no engine has a free context the header waits.
 
-A write or error-injection write is sent to all four engines, and a read to the
-engine named in bits 278:277. For a plain write the top computes the parity and
+A tag write updates the tag of its set and is complete at once. A write or
+error-injection write is sent to all four engines, and a read to the engine
+named in bits 278:277. A header is sent with its set number in
+``in_data[265:264]``, in place of the sub-domain, which the engine does not need. For a plain write the top computes the parity and
 places it in bits 287:279. For a status read it places the free-context count of
-that engine and both drop counters in ``in_data[35:0]``. The next beat waits
+that engine and both drop counters in ``in_data[35:0]``, and the four tags in
+``in_data[103:36]``. The next beat waits
 until all engines that received the operation have pulsed ``cfg_done``.
 
 The free-context counts start at zero after reset, and each ``ctx_free`` pulse
@@ -328,9 +345,21 @@ Replica arbiter
 The arbiter captures each engine slot in a register and keeps a
 ``SLOT_DEPTH`` (4) buffer per engine and slot. Each buffer offers its head, so
 each engine can offer two beats per cycle. Up to four beats per cycle are placed
-on the lanes that hold credit, round robin over engines starting after the
-engine served last. A readback may leave only on lane 0 and takes lane 0 ahead
-of replicas. When a beat leaves the buffer of engine ``e`` slot ``s``,
+on the lanes that hold credit. Replicas are granted round robin over the eight
+buffers, in the order engine 0 slot 0, engine 0 slot 1, engine 1 slot 0 and so
+on, starting after the buffer granted last. A replica at the head of a buffer is
+therefore granted before eight replica grants to other buffers have been made.
+A rotation over engines alone would let an engine's slot 0, which the engine
+refills whenever it has credit, hold back its slot 1 for as long as traffic
+lasts. A readback may leave only on lane 0 and takes lane 0 ahead
+of replicas. While a readback waits at the head of any buffer, replicas use
+lanes 1 to 3 only, so the readback leaves with the next lane 0 credit. Waiting
+readbacks of several engines take lane 0 in turn, starting after the engine
+whose readback left last. A rule that only let a readback win lane 0 when
+offered in the same cycle could leave it waiting forever, because round robin
+gives lane 0 to another engine each time it frees.
+
+When a beat leaves the buffer of engine ``e`` slot ``s``,
 ``eng{e}_rep_credit[s]`` pulses from a flip-flop.
 
 Each lane keeps a credit counter, set to ``LANE_CREDITS`` (8) at reset. A beat
@@ -408,6 +437,12 @@ Interface                                         Budget 1.30 ns Inside 1.25 ns 
 
 ``hdr_ready`` takes the share of the lane outputs, because it too comes straight
 from a flip-flop beside its pin.
+
+The scan ports have 30% of the period in both modes, except ``scan_out`` in
+functional mode. The tester reads it only in shift mode, and in functional mode
+the chains of ``u_engine0`` and ``u_engine2`` would need the engine's own 70% and
+then the whole width of the top, so it keeps a zero output delay there and is
+timed only to stay constrained.
 
 Each of these paths starts or ends at a register beside its pin
 (``hdr_ready``, the link register, the lane registers and the credit capture
