@@ -22,7 +22,7 @@ RUN_EQUIVALENCE = \
   rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
   gatesyn ref --top $(LEVEL) $(foreach lib,$(LIB_FILES) $(MACRO_LIB_FILES),--lib $(lib)) --remove-port scan_out \
     -o $(EQUIV_DIR)/in/reference.v $(SOURCES) > $(EQUIV_DIR)/reference.log 2>&1 && \
-  cp $(BUILD)/3_3_place_equiv.v $(EQUIV_DIR)/in/netlist.v && \
+  cp $(BUILD)/$(EQUIV_STAGE)_equiv.v $(EQUIV_DIR)/in/netlist.v && \
   cp -r $(BUILD)/1_synth.stages $(EQUIV_DIR)/in/stages && \
   tools/eqcheck_job.sh $(LEVEL) $(EQUIV_WALL) $(THREADS) $(LIB_FILES) $(MACRO_LIB_FILES) > $(EQUIV_DIR)/job.yaml && \
   ( cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1 ); \
@@ -36,3 +36,6 @@ export PRE_GLOBAL_PLACE_TCL = $(call hook,pre_global_place)
 export POST_PLACE_TCL = $(call hook,post_place)
 export PRE_CTS_TCL = $(call hook,pre_cts)
 export POST_CTS_TCL = $(call hook,post_cts)
+export PRE_GLOBAL_ROUTE_TCL = $(call hook,pre_global_route)
+export POST_GLOBAL_ROUTE_TCL = $(call hook,post_global_route)
+export POST_DETAIL_ROUTE_TCL = $(call hook,post_detail_route)
