@@ -24,6 +24,7 @@ corner_libs = $(foreach vt,$(VT_LIST),\
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 LIB_FILES = $(call corner_libs,SS)
+FAST_LIB_FILES = $(call corner_libs,FF)
 CORNERS = slow fast typical
 corner_code_slow = SS
 corner_code_fast = FF
@@ -31,6 +32,16 @@ corner_code_typical = TT
 
 # the platform bars the weakest cells to ease congestion
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7*
+
+# fillers after routing; decaps are left out, because their metal can break spacing to the wires
+FILL_CELLS = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+PHYSICAL_CELLS = TAPCELL* FILLER*
+
+# layout streams
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+EMPTY_GDS_CELLS = fakeram.*
+PYTHON_EXE ?= python3
 
 # levels
 COMMON_RTL = rtl/common/bier_pkg.sv rtl/common/clock_gate.sv
@@ -49,27 +60,34 @@ BLACKBOXES = $(BLACKBOXES_$(LEVEL))
 BLOCKS_bier_replicator = fwd_engine replica_arbiter
 BLOCKS = $(BLOCKS_$(LEVEL))
 BLOCK_LEFS = $(foreach block,$(BLOCKS),build/$(block)/abstract/$(block).lef)
-BLOCK_LIB_FILES = $(foreach block,$(BLOCKS),build/$(block)/abstract/$(block)_slow.lib)
+block_libs = $(foreach block,$(BLOCKS),build/$(block)/abstract/$(block)_$(1).lib)
+BLOCK_LIB_FILES = $(call block_libs,slow)
+BLOCK_FAST_LIB_FILES = $(call block_libs,fast)
+BLOCK_GDS_FILES = $(foreach block,$(BLOCKS),build/$(block)/6_final.gds)
 SDC_FILE = constraints/$(LEVEL)_func.sdc
 SDC_SHIFT_FILE = constraints/$(LEVEL)_shift.sdc
 
 # layout sessions
-export LEVEL BUILD LEVEL_DIR PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LIB_FILES MACRO_LIB_FILES
-export SDC_FILE SDC_SHIFT_FILE DONT_USE_CELLS BLOCK_LEFS BLOCK_LIB_FILES
+export LEVEL BUILD LEVEL_DIR PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES
+export SDC_FILE SDC_SHIFT_FILE DONT_USE_CELLS FILL_CELLS PHYSICAL_CELLS CORNERS
+export BLOCK_LEFS BLOCK_LIB_FILES BLOCK_FAST_LIB_FILES
 export SCAN_EN_FREE = 1
 
 # content stamps
 # a stage is redone when the content of its inputs or settings changes, never for a date alone
 FORCE:
+# the new stamp takes the shell's process number, so that two makes in one build folder can't take
+# each other's file
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(filter-out FORCE,$^) | cut -c1-64; echo '$(1)'; } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^) | cut -c1-64; echo '$(1)'; } | sha256sum > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 FLOW_LIB = flow/lib/flow.tcl $(LEVEL_DIR)/setup.tcl $(SDC_FILE) $(SDC_SHIFT_FILE)
 
-.PHONY: synth floorplan scan_swap global_place scan_stitch place cts def checks equiv abstract ci-flow clean
+.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route fill final gds views
+.PHONY: def checks equiv abstract ci ci-flow signoff clean
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 scan_swap: $(BUILD)/2_2_scan_swap.odb
@@ -77,6 +95,11 @@ global_place: $(BUILD)/3_1_global_place.odb
 scan_stitch: $(BUILD)/3_2_scan_stitch.odb
 place: $(BUILD)/3_3_place.odb
 cts: $(BUILD)/4_cts.odb
+global_route: $(BUILD)/5_1_global_route.odb
+route: $(BUILD)/5_2_route.odb
+fill: $(BUILD)/5_3_fill.odb
+final: $(BUILD)/6_final.gds $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(BUILD)/reports/6_final_$(mode)_$(corner).rpt))
+gds: $(BUILD)/6_final.gds
 def: $(BUILD)/3_3_place.def
 
 # synthesis
@@ -106,6 +129,40 @@ $(eval $(call layout_stage,3_1_global_place,flow/lib/global_place.tcl $(BUILD)/2
 $(eval $(call layout_stage,3_2_scan_stitch,flow/lib/scan_stitch.tcl $(BUILD)/3_1_global_place.odb))
 $(eval $(call layout_stage,3_3_place,flow/lib/place.tcl $(BUILD)/3_2_scan_stitch.odb $(POST_PLACE_TCL)))
 $(eval $(call layout_stage,4_cts,flow/lib/clock_tree.tcl $(BUILD)/3_3_place.odb $(LEVEL_DIR)/clock.tcl $(PRE_CTS_TCL) $(POST_CTS_TCL)))
+$(eval $(call layout_stage,5_1_global_route,flow/lib/global_route.tcl $(BUILD)/4_cts.odb $(FAST_LIB_FILES) $(BLOCK_FAST_LIB_FILES) $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)))
+$(eval $(call layout_stage,5_2_route,flow/lib/detail_route.tcl $(BUILD)/5_1_global_route.odb $(POST_DETAIL_ROUTE_TCL)))
+$(eval $(call layout_stage,5_3_fill,flow/lib/fill.tcl $(BUILD)/5_2_route.odb))
+
+# final layout: database, DEF, netlists and parasitics, written before the extraction
+$(BUILD)/stamps/6_final: flow/lib/final.tcl $(BUILD)/5_3_fill.odb $(FLOW_LIB) FORCE
+	$(call stamp,$(PHYSICAL_CELLS) $(CORNERS))
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final_equiv.v \
+  $(foreach corner,$(CORNERS),$(BUILD)/6_final_$(corner).spef) &: $(BUILD)/stamps/6_final
+	$(RUN_LAYOUT) -log $(BUILD)/logs/6_final.log flow/lib/final.tcl
+
+# final timing, one session a mode and corner as sign-off times it
+# the slow session of each mode also writes the constraints as read
+$(BUILD)/reports/6_final_%.rpt: $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef flow/lib/final_report.tcl $(FLOW_LIB)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  LIB_FILES="$(call corner_libs,$(corner_code_$(word 2,$(subst _, ,$*))))" \
+	  BLOCK_LIB_FILES="$(call block_libs,$(word 2,$(subst _, ,$*)))" \
+	  $(RUN_LAYOUT) -log $(BUILD)/logs/6_final_$*.log flow/lib/final_report.tcl
+	@grep '^6_final ' $(BUILD)/logs/6_final_$*.log
+
+$(BUILD)/6_final_%.sdc: $(BUILD)/reports/6_final_%_slow.rpt
+	@test -s $@
+
+# stream: the DEF with the cells' and partitions' layouts
+$(BUILD)/stamps/gds: $(BUILD)/6_final.def flow/lib/merge_gds.py $(GDS_FILES) $(BLOCK_GDS_FILES) FORCE
+	$(call stamp,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) $(EMPTY_GDS_CELLS))
+
+$(BUILD)/6_final.gds: $(BUILD)/stamps/gds
+	$(PYTHON_EXE) flow/lib/merge_gds.py --tech $(KLAYOUT_TECH) --def $(BUILD)/6_final.def \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) --gds $(GDS_FILES) $(BLOCK_GDS_FILES) \
+	  --empty '$(EMPTY_GDS_CELLS)' --out $@ > $(BUILD)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/6_final_gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/6_final_gds.log
 
 # placed views: DEF for the early sign-off, netlist for the equivalence check
 $(BUILD)/stamps/views: $(BUILD)/3_3_place.odb flow/lib/write_views.tcl $(FLOW_LIB) FORCE
@@ -119,16 +176,19 @@ checks: $(BUILD)/3_3_place.odb
 	CHECK_STAGE=3_3_place CHECK_SDC_FILE=$(SDC_FILE) $(RUN_LAYOUT) -log $(BUILD)/logs/checks_func.log flow/lib/checks.tcl
 	CHECK_STAGE=3_3_place CHECK_SDC_FILE=$(SDC_SHIFT_FILE) $(RUN_LAYOUT) -log $(BUILD)/logs/checks_shift.log flow/lib/checks.tcl
 
-# equivalence of the placed netlist with the RTL, scan held off
-equiv: $(BUILD)/3_3_place_equiv.v $(BUILD)/1_synth.v
-	@echo "equivalence of $(BUILD)/3_3_place_equiv.v with the RTL"
+# equivalence of the placed or routed netlist with the RTL, scan held off
+EQUIV_STAGE ?= 3_3_place
+equiv: $(BUILD)/$(EQUIV_STAGE)_equiv.v $(BUILD)/1_synth.v
+	@echo "equivalence of $(BUILD)/$(EQUIV_STAGE)_equiv.v with the RTL"
 	@$(RUN_EQUIVALENCE)
 
 # block abstract: LEF and one timing view a corner, each corner in a session of its own
-ABSTRACT_STAGE ?= 3_3_place
+# the top is built from the routed partitions; ABSTRACT_STAGE=3_3_place serves early work at the top
+ABSTRACT_STAGE ?= 6_final
+abstract_parasitics = $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(foreach corner,$(CORNERS),$(BUILD)/6_final_$(corner).spef))
 abstract: $(foreach corner,$(CORNERS),$(BUILD)/abstract/$(LEVEL)_$(corner).lib) $(BUILD)/abstract/$(LEVEL).lef
 
-$(BUILD)/stamps/abstract: $(BUILD)/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl $(FLOW_LIB) FORCE
+$(BUILD)/stamps/abstract: $(BUILD)/$(ABSTRACT_STAGE).odb $(abstract_parasitics) flow/lib/abstract.tcl $(FLOW_LIB) FORCE
 	$(call stamp,$(ABSTRACT_STAGE) $(VT_LIST) $(CORNERS))
 
 $(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/stamps/abstract
@@ -141,18 +201,55 @@ $(BUILD)/abstract/$(LEVEL)_%.lib: $(BUILD)/stamps/abstract
 	  $(RUN_LAYOUT) -log $(BUILD)/logs/abstract_$*.log flow/lib/abstract.tcl
 
 # partition views for the top
+# the partition's own stamps decide what is redone, so its make is always asked
 define block_views
-build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_slow.lib &:
+build/$(1)/abstract/$(1).lef $(foreach corner,$(CORNERS),build/$(1)/abstract/$(1)_$(corner).lib) &: FORCE
 	$$(MAKE) LEVEL=$(1) BUILD=build/$(1) abstract
+
+build/$(1)/6_final.gds: FORCE
+	$$(MAKE) LEVEL=$(1) BUILD=build/$(1) gds
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_views,$(block))))
 
-# continuous integration: the engine through placement, its checks, equivalence and the early view
+# hand-off views
+VIEWS = $(BUILD)/views
+views: $(BUILD)/6_final.gds $(BUILD)/abstract/$(LEVEL).lef $(BUILD)/6_final.v \
+  $(foreach corner,$(CORNERS),$(BUILD)/abstract/$(LEVEL)_$(corner).lib $(BUILD)/6_final_$(corner).spef) \
+  $(foreach mode,func shift,$(BUILD)/6_final_$(mode).sdc)
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.gds $(VIEWS)/$(LEVEL).gds
+	cp $(BUILD)/abstract/$(LEVEL).lef $(VIEWS)/$(LEVEL).lef
+	cp $(BUILD)/6_final.v $(VIEWS)/$(LEVEL).v
+	$(foreach corner,$(CORNERS),cp $(BUILD)/abstract/$(LEVEL)_$(corner).lib $(VIEWS)/$(LEVEL)_$(corner).lib &&) true
+	$(foreach corner,$(CORNERS),cp $(BUILD)/6_final_$(corner).spef $(VIEWS)/$(LEVEL)_$(corner).spef &&) true
+	$(foreach mode,func shift,cp $(BUILD)/6_final_$(mode).sdc $(VIEWS)/$(LEVEL)_$(mode).sdc &&) true
+
+# continuous integration: the project's script, and within it the engine through placement, its
+# checks, equivalence and the early view
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
+
 ci-flow:
 	$(MAKE) LEVEL=fwd_engine place
 	$(MAKE) LEVEL=fwd_engine checks
 	$(MAKE) LEVEL=fwd_engine equiv
 	$(MAKE) LEVEL=fwd_engine def
+
+# every level to its stream and sign-off, partitions first, then the project's own checks
+# a failed step is counted and the rest still run
+SIGNOFF_LEVELS = fwd_engine replica_arbiter bier_replicator
+signoff:
+	@failed=""; \
+	for level in $(BLOCKS_bier_replicator); do \
+	  $(MAKE) LEVEL=$$level BUILD=build/$$level views || failed="$$failed views:$$level"; \
+	done; \
+	$(MAKE) LEVEL=bier_replicator BUILD=build/bier_replicator ABSTRACT_STAGE=6_final final \
+	  || failed="$$failed final:bier_replicator"; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j 8 || failed="$$failed signoff:$$level"; \
+	done; \
+	scripts/own_checks.sh || failed="$$failed own_checks"; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)

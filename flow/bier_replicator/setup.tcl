@@ -3,10 +3,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 set tap_cell TAPCELL_ASAP7_75t_R
 
 # floorplan
-# the outline is fixed; the partitions are placed in it by query
-set die_area {0 0 504.036 255.15}
-set core_area {1.08 1.08 502.956 254.07}
-# the outline is fixed, so this is the share that the top logic is expected to take of the rows
+# the width follows from the engines' abstracts and the channel between them, which may come out
+# a track or two narrower once the engines are put on the tracks
+set core_margin 1.08
+set engine_channel 11.5
+set die_height 255.15
+# the outline follows from the partitions, so this is only the share of the free rows that the top
+# logic is expected to take
 set utilization 0.10
 set macro_halo 1.08
 set tap_distance 25
@@ -20,10 +23,26 @@ set place_density 0.60
 # the synchronizer's flops stay plain, so no chain ends on its first stage
 set scan_chains 4
 set scan_exclude {u_reset_sync*}
+set scan_buffer BUFx2_ASAP7_75t_R
 
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set layer_adjustment 0.25
+
+# clock wires
+# the platform prices clock wires at 51 ohm/um, while the tree runs on M5 and M6 at about 19
+set_wire_rc -clock -layer M5
+
+# repair after global routing
+# the base keeps 50 ps of setup in hand at 1.30 ns, which the rounds at 1.25 ns spend, and hold
+# keeps 15 ps for the flat timing at the top, which read hold inside a block some 5 ps worse
+set setup_margin 50
+set hold_margin 15
+
+# slew and load limits keep 15% in hand for what routing adds to the global routes
+set slew_margin 15
+set port_buffer BUFx4_ASAP7_75t_R
 
 # power
 # the platform gives M8 and M9 no resistance, which stops the drop analysis

@@ -20,12 +20,13 @@ foreach inst [$block getInsts] {
 
 # tree
 # the budget is 250 to 290 ps from the block's clock pin to every flop and sram, 40 ps apart;
-# LVT buffers keep the insertion inside it, where RVT ones landed about 60 ps later
+# LVT buffers keep the insertion inside it, where RVT ones landed about 60 ps later. The timer reads
+# some 10 ps more spread than the tree builder does, so the builder is held to 20 ps
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 60 -max_skew 30
+  -sink_clustering_size 30 -sink_clustering_max_diameter 60 -max_skew 20
 
-# leaf buffers, those of the tree that drive flops, and the buffer above each buffer
+# leaf buffers of the ungated tree, those that drive flops, and the buffer above each buffer
 set leaves {}
 set above {}
 set nets [list [[$block findBTerm clk] getNet]]
@@ -45,7 +46,8 @@ while {[llength $nets]} {
           dict set above $inst [$driver getInst]
         }
       } elseif {[string match ICG* $master]} {
-        lappend next [[$inst findITerm GCLK] getNet]
+        # a gated branch runs only while its enable is on, so no sram may be fed from it
+        continue
       } elseif {[string match SDFH* $master] && $driver ne "NULL"} {
         lappend leaves [$driver getInst]
       }
@@ -56,9 +58,22 @@ while {[llength $nets]} {
 set leaves [lsort -unique $leaves]
 
 # srams back on the tree
-# fed two levels above the leaves through a BUFx3, an sram is clocked up to 25 ps before the flops
-set sram_levels_up 2
-set buffer_master [[ord::get_db] findMaster BUFx3_ASAP7_75t_L]
+# each sram gets a buffer of its own, fed from the tree two levels above the nearest leaf buffer so
+# that its 25 fF pin slows no flop; the buffer is then sized, or fed a level higher or lower, until
+# the sram is clocked at about 260 ps, a little ahead of the flops, which eases its 50 ps input hold
+set sram_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_target 260.0
+set sram_tolerance 6.0
+
+proc feed_net {leaf levels} {
+  set feed $leaf
+  for {set level 1} {$level < $levels && [dict exists $::above $feed]} {incr level} {
+    set feed [dict get $::above $feed]
+  }
+  return [[$feed findITerm A] getNet]
+}
+
+set sram_buffers {}
 set index 0
 foreach pin $srams {
   lassign [$pin getAvgXY] found x y
@@ -71,18 +86,49 @@ foreach pin $srams {
       set best_distance $distance
     }
   }
-  set feed $best
-  for {set level 1} {$level < $sram_levels_up && [dict exists $above $feed]} {incr level} {
-    set feed [dict get $above $feed]
-  }
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_sizes 2]] sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$feed findITerm A] getNet]
+  [$buffer findITerm A] connect [feed_net $best 2]
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  lappend sram_buffers [list $pin $buffer $best 2 2]
   incr index
 }
 global_connect
+
+# sram timing
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  set entries {}
+  foreach entry $sram_buffers {
+    lassign $entry pin buffer leaf levels size
+    set sram_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+    set arrival [expr {([get_property $sram_pin arrival_min_rise] + [get_property $sram_pin arrival_max_rise]) / 2.0}]
+    set step [expr {$arrival > $sram_target + $sram_tolerance ? 1 : ($arrival < $sram_target - $sram_tolerance ? -1 : 0)}]
+    if {$step != 0} {
+      incr changed
+      incr size $step
+      if {$size >= [llength $sram_sizes]} {
+        set size 2
+        incr levels
+      } elseif {$size < 0} {
+        set size 2
+        set levels [expr {max(1, $levels - 1)}]
+      }
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $sram_sizes $size]]
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [feed_net $leaf $levels]
+    }
+    lappend entries [list $pin $buffer $leaf $levels $size]
+  }
+  set sram_buffers $entries
+  if {!$changed} {
+    break
+  }
+}

@@ -1,15 +1,28 @@
 set build $::env(BUILD)
 set level $::env(LEVEL)
 set level_dir $::env(LEVEL_DIR)
+set started [clock seconds]
 
 # the top also reads the partitions' abstracts
+# a script that sets corners before opening a stage times and repairs the fast corner too
 proc read_libraries {} {
   read_lef $::env(TECH_LEF)
   foreach file [concat $::env(SC_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
     read_lef $file
   }
-  foreach file [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES) $::env(BLOCK_LIB_FILES)] {
-    read_liberty $file
+  if {![info exists ::corners]} {
+    foreach file [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES) $::env(BLOCK_LIB_FILES)] {
+      read_liberty $file
+    }
+    return
+  }
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    set cells [expr {$corner eq "fast" ? "FAST_LIB_FILES" : "LIB_FILES"}]
+    set blocks [expr {$corner eq "fast" ? "BLOCK_FAST_LIB_FILES" : "BLOCK_LIB_FILES"}]
+    foreach file [concat $::env($cells) $::env(MACRO_LIB_FILES) $::env($blocks)] {
+      read_liberty -corner $corner $file
+    }
   }
 }
 
@@ -52,6 +65,7 @@ proc open_stage {name} {
 
 proc save_stage {name} {
   write_db $::build/$name.odb
+  puts "$name: saved after [expr {[clock seconds] - $::started}] s"
 }
 
 # tool hooks, named by the make include
@@ -68,7 +82,24 @@ proc report_stage {name} {
   report_worst_slack -max -digits 1 >> $file
   report_tns -digits 1 >> $file
   report_design_area >> $file
-  puts "$name: worst setup slack [format %.1f [worst_slack -max]] ps"
+  puts "$name: worst setup slack [format %.1f [worst_slack -max]] ps, tns [format %.1f [total_negative_slack -max]] ps,\
+    worst hold slack [format %.1f [worst_slack -min]] ps"
+  report_design_area
+}
+
+# the scan outputs, which the RTL ties low, and their buffers leave the netlist for the equivalence check
+proc remove_scan_outputs {} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      set net [$bterm getNet]
+      odb::dbBTerm_destroy $bterm
+      foreach iterm [$net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $net
+    }
+  }
 }
 
 # instances kept out of the scan chains, such as the reset synchronizer

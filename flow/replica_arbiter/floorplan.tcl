@@ -88,9 +88,11 @@ foreach lane {0 1 2 3} {
 lappend east {*}[port_names scan_out*]
 place_pin_column $east right $::pin_layers_horizontal $core_uy $core_ly
 
-# engines 0 and 2 arrive along the band from the west, with reset and scan between them
+# engines 0 and 2 arrive along the band from the west, with the clock, reset and scan between them;
+# the top's clock reaches the west edge through the band, where the south edge faces a channel too
+# narrow for its buffers
 set west [port_names eng0_rep_valid* eng0_rep_data0* eng0_rep_data1* eng0_rep_credit*]
-lappend west {*}[port_names rst_n scan_en scan_in*]
+lappend west {*}[port_names rst_n scan_en] clk {*}[port_names scan_in*]
 lappend west {*}[port_names eng2_rep_valid* eng2_rep_data0* eng2_rep_data1* eng2_rep_credit*]
 place_pin_column $west left $::pin_layers_horizontal $core_uy $core_ly
 
@@ -100,5 +102,3 @@ place_pin_column $north top $::pin_layers_vertical $core_ux $core_middle
 set south [port_names eng3_rep_valid* eng3_rep_data0* eng3_rep_data1* eng3_rep_credit*]
 place_pin_column $south bottom $::pin_layers_vertical $core_ux $core_middle
 
-# clock
-place_pin_column clk bottom $::pin_layers_vertical [expr {$core_middle - 1}] [expr {$core_middle + 1}]

@@ -21,3 +21,18 @@ set scan_buffer BUFx2_ASAP7_75t_R
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+set layer_adjustment 0.25
+
+# clock wires
+# the platform prices clock wires at 51 ohm/um, while the tree runs on M5 and M6 at about 19
+set_wire_rc -clock -layer M5
+
+# repair after global routing
+# the base keeps 50 ps of setup in hand at 1.30 ns, which the rounds at 1.25 ns spend, and hold
+# keeps 15 ps for the flat timing at the top, which read hold inside a block some 5 ps worse
+set setup_margin 50
+set hold_margin 15
+
+# slew and load limits keep 15% in hand for what routing adds to the global routes
+set slew_margin 15
+set port_buffer BUFx4_ASAP7_75t_R
