@@ -1,0 +1,120 @@
+#!/usr/bin/env bash
+# reads the routed stage 6_final of every level; OWN_CHECKS_STAGE (or OWN_CHECKS_STAGE_LEVEL for one
+# level) names an earlier stage, whose views are then written from its database with estimated parasitics
+set -u
+cd "$(dirname "$0")/.."
+. scripts/own_checks_settings.sh
+
+work=${OWN_CHECKS_WORK:-$BUILD_ROOT/own_checks}
+rm -rf "$work"
+mkdir -p "$work/logs"
+prepare_views "$work/views"
+placed=""
+estimated=""
+if [ "$ESTIMATE" = 1 ]; then
+  placed=" (estimate: placed data)"
+  estimated=" (estimate: placed data, parasitics from the placement)"
+fi
+
+passed=0
+failed=0
+
+# a check passes on exit 0 alone; its own PASS, FAIL and data lines follow, indented
+judge() {
+  name=$1
+  status=$2
+  label=${3:-}
+  log=$work/logs/$name.log
+  if [ "$status" -eq 0 ]; then
+    echo "PASS $name$label"
+    passed=$((passed + 1))
+  elif [ "$status" -eq 2 ] || ! grep -qE '^FAIL ' "$log"; then
+    echo "FAIL $name cannot run (exit $status), see $log"
+    failed=$((failed + 1))
+  else
+    echo "FAIL $name$label"
+    failed=$((failed + 1))
+  fi
+  grep -E '^(PASS|FAIL|data:|unknown:)' "$log" | sed 's/^/    /'
+}
+
+worst() {
+  if [ "$1" -gt "$2" ]; then echo "$1"; else echo "$2"; fi
+}
+
+# scan shift through the 24 chains of the top and its partitions
+python3 scripts/scan_shift/scan_shift.py --top $TOP --chains 24 --netlist "$(view $TOP V)" \
+  --netlist "$(view fwd_engine V)" --netlist "$(view replica_arbiter V)" $(liberty_arguments) \
+  --work "$work/scan_shift" --threads $THREADS > "$work/logs/scan_shift.log" 2>&1
+judge scan_shift $? "$placed"
+
+# control outputs from an all-unknown start
+tools/four_state.sh rtl "$work/four_state" > "$work/logs/four_state.log" 2>&1
+judge four_state $?
+
+# flat timing, both modes at both corners
+status=0
+: > "$work/logs/flat_timing.log"
+for mode in func shift; do
+  for corner in SS FF; do
+    flat_settings $corner
+    CHECK_MODE=$mode CHECK_SDC=constraints/${TOP}_$mode.sdc CHECK_REPORT=$work/flat_timing/${mode}_$corner.rpt \
+      $LAYOUT -log "$work/logs/flat_timing_${mode}_$corner.log" scripts/checks/flat_timing.tcl > /dev/null 2>&1
+    status=$(worst $status $?)
+    grep -E '^(PASS|FAIL)' "$work/logs/flat_timing_${mode}_$corner.log" >> "$work/logs/flat_timing.log"
+  done
+done
+grep -E '^data:' "$work/logs/flat_timing_func_SS.log" >> "$work/logs/flat_timing.log"
+judge flat_timing $status "$estimated"
+
+# clock insertion and skew, flat at SS
+flat_settings SS
+CHECK_SDC=constraints/${TOP}_func.sdc $LAYOUT -log "$work/logs/clock_insertion.log" \
+  scripts/checks/clock_insertion.tcl > /dev/null 2>&1
+judge clock_insertion $? "$estimated"
+
+# SLVT share per level and overall
+python3 scripts/checks/slvt_share.py --top $TOP "$(view $TOP V)" "$(view fwd_engine V)" "$(view replica_arbiter V)" \
+  > "$work/logs/slvt_share.log" 2>&1
+judge slvt_share $? "$placed"
+
+# starting utilization, after the scan swap
+status=0
+: > "$work/logs/utilization.log"
+for level in $PARTITIONS; do
+  CHECK_LEVEL=$level CHECK_DB=$BUILD_ROOT/$level/2_2_scan_swap.odb CHECK_SETUP=flow/$level/setup.tcl \
+    $LAYOUT -log "$work/logs/utilization_$level.log" scripts/checks/utilization.tcl > /dev/null 2>&1
+  status=$(worst $status $?)
+  grep -E '^(PASS|FAIL|data:)' "$work/logs/utilization_$level.log" >> "$work/logs/utilization.log"
+done
+judge utilization $status
+
+# channels between the partitions at the top
+if [ "$(level_stage $TOP)" = 6_final ]; then
+  CHECK_LEFS="$TECH_LEF $CELL_LEFS $(for level in $PARTITIONS; do echo $BUILD_ROOT/$level/abstract/$level.lef; done)" \
+    CHECK_DEF=$(view $TOP DEF) openroad -no_splash -exit scripts/checks/channels.tcl > "$work/logs/channels.log" 2>&1
+else
+  CHECK_DB=$BUILD_ROOT/$TOP/$(level_stage $TOP).odb $LAYOUT -log "$work/logs/channels.log" \
+    scripts/checks/channels.tcl > /dev/null 2>&1
+fi
+judge channels $? "$placed"
+
+# drop split from the sign-off reports
+tclsh scripts/checks/ir_split.tcl $(for level in $TOP $PARTITIONS; do echo $SIGNOFF_ROOT/$level/report.json; done) \
+  > "$work/logs/ir_split.log" 2>&1
+judge ir_split $?
+
+# endpoints that fail setup at 1.25 ns, per partition
+status=0
+: > "$work/logs/eco_endpoints.log"
+for level in $PARTITIONS; do
+  partition_settings $level
+  CHECK_SDC=constraints/${level}_func.sdc CHECK_WORK=$work/eco_endpoints \
+    $LAYOUT -log "$work/logs/eco_endpoints_$level.log" scripts/checks/eco_endpoints.tcl > /dev/null 2>&1
+  status=$(worst $status $?)
+  grep -E '^(PASS|FAIL|data:)' "$work/logs/eco_endpoints_$level.log" >> "$work/logs/eco_endpoints.log"
+done
+judge eco_endpoints $status "$estimated"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
