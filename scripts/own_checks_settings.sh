@@ -43,7 +43,14 @@ prepare_views() {
         netlist=$views_dir/${level}_6_final.v
       fi
       eval "VIEW_${level}_DEF=$folder/6_final.def VIEW_${level}_V=$netlist"
-      eval "VIEW_${level}_SPEF_SLOW=$folder/6_final_slow.spef VIEW_${level}_SPEF_FAST=$folder/6_final_fast.spef"
+      # a partition's sign-off extraction is preferred: the flow's own leaves four scan output
+      # nets open in the partitions
+      extracted=$SIGNOFF_ROOT/$level/parasitics
+      if [ $level != $TOP ] && [ -f $extracted/SS.spef ] && [ -f $extracted/FF.spef ]; then
+        eval "VIEW_${level}_SPEF_SLOW=$extracted/SS.spef VIEW_${level}_SPEF_FAST=$extracted/FF.spef"
+      else
+        eval "VIEW_${level}_SPEF_SLOW=$folder/6_final_slow.spef VIEW_${level}_SPEF_FAST=$folder/6_final_fast.spef"
+      fi
     else
       ESTIMATE=1
       prefix=$views_dir/${level}_$stage

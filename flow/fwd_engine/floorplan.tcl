@@ -46,25 +46,47 @@ set columns [list \
 # the control stripe between the word columns takes the issue, pick, grant and compare logic
 set stripe_weights {1.0 1.0 1.6 1.0 1.0}
 
-# column widths in whole sites
-set macro_sites 0
+# macro spacing
+# the router wants the M4 spacing to wide metal between a macro's obstruction and the pins of the
+# next. Macros that stand back to back keep it in whole sites, because their supply pins run to
+# 48 nm from the back edge. The upper word macro has a signal pin 48 nm above its lower edge, so
+# the stacked word macros stand apart by one M4 track at that spacing from each
+set m4 [[ord::get_db_tech] findLayer M4]
+set word_master [[lindex $word 0] getMaster]
+set wide_spacing [$m4 getSpacing [$word_master getWidth] [$word_master getWidth]]
+set stack_tracks [expr {int(ceil(double(2 * $wide_spacing + [$m4 getWidth]) / [$m4 getPitch]))}]
+set stack_gap [expr {double($stack_tracks * [$m4 getPitch]) / $micron}]
+set back_gap [expr {double($wide_spacing) / $micron}]
+
+# column widths in whole sites, and the area that the macros and their halos take
+# each column has one halo, on its pin edge, facing a stripe; an R0 column stands back to back
+# with the MY column east of it
+set halo_sites [expr {int(ceil($macro_halo / $site_width - 1e-6))}]
+set column_sites {}
 set macro_height 0.0
+set blocked 0.0
 foreach {orientation insts} $columns {
   set column_height 0.0
   foreach inst $insts {
     set column_height [expr {$column_height + double([[$inst getMaster] getHeight]) / $micron}]
   }
-  set width [expr {double([[[lindex $insts 0] getMaster] getWidth]) / $micron}]
-  incr macro_sites [expr {int(ceil($width / $site_width - 1e-6))}]
   set macro_height [expr {max($macro_height, $column_height)}]
+  set column_height [expr {$column_height + ([llength $insts] - 1) * $stack_gap}]
+  set width [expr {double([[[lindex $insts 0] getMaster] getWidth]) / $micron}]
+  if {$orientation eq "R0" && [llength $column_sites] < [llength $columns] / 2 - 1} {
+    set width [expr {$width + $back_gap}]
+  }
+  set sites [expr {int(ceil($width / $site_width - 1e-6))}]
+  lappend column_sites $sites
+  set blocked [expr {$blocked + ($sites + $halo_sites) * $site_width * ($column_height + $macro_halo)}]
 }
-set macro_width [expr {$macro_sites * $site_width}]
-set halo_sites [expr {int(ceil($macro_halo / $site_width - 1e-6))}]
+set macro_sites [tcl::mathop::+ {*}$column_sites]
 set stripe_count [llength $stripe_weights]
 
 # core height
 # macro pins lie on the 48 nm M4 track grid, so the macro row's lower edge must too; counted
-# from the die origin in 270 nm rows, that holds at every eighth row
+# from the die origin in 270 nm rows, that holds at every eighth row. The gap in the word
+# columns comes out of the port rows below them, so it does not raise the core
 set margin_rows 4
 set margin [expr {$margin_rows * $row_height}]
 set core_rows [expr {int(ceil(($macro_height + $macro_halo + $port_rows_height) / $row_height))}]
@@ -74,7 +96,6 @@ while {($core_rows + $margin_rows) % 8} {
 set core_height [expr {$core_rows * $row_height}]
 
 # core width from the utilization over the rows left beside and below the macros
-set blocked [expr {($macro_width + 2 * $stripe_count * $halo_sites * $site_width) * ($macro_height + $macro_halo)}]
 set core_width [expr {($cell_area / $utilization + $blocked) / $core_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 puts [format "floorplan: cell area %.1f um2, core %.2f x %.2f um" $cell_area $core_width $core_height]
@@ -92,6 +113,7 @@ set stripe_sites [expr {$core_sites - $macro_sites - 2 * $stripe_count * $halo_s
 set weight_total [tcl::mathop::+ {*}$stripe_weights]
 set core_top [expr {$margin + $core_height}]
 set site 0
+set column 0
 set stripe 0
 foreach {orientation insts} $columns {
   set y $core_top
@@ -101,8 +123,10 @@ foreach {orientation insts} $columns {
     place_macro -macro_name [$inst getName] -location [list [expr {$margin + $site * $site_width}] $y] \
       -orientation $orientation -exact
     $inst setPlacementStatus FIRM
+    set y [expr {$y - $stack_gap}]
   }
-  incr site [expr {int(ceil(double([$master getWidth]) / $micron / $site_width - 1e-6))}]
+  incr site [lindex $column_sites $column]
+  incr column
   if {$orientation eq "MY"} {
     set share [expr {[lindex $stripe_weights $stripe] / $weight_total}]
     incr site [expr {2 * $halo_sites + int(floor($share * $stripe_sites))}]
