@@ -64,13 +64,16 @@ block_libs = $(foreach block,$(BLOCKS),build/$(block)/abstract/$(block)_$(1).lib
 BLOCK_LIB_FILES = $(call block_libs,slow)
 BLOCK_FAST_LIB_FILES = $(call block_libs,fast)
 BLOCK_GDS_FILES = $(foreach block,$(BLOCKS),build/$(block)/6_final.gds)
+# the arbiter's north and south pins stand straight across from the engines' replica pins
+FACING_LEF_replica_arbiter = build/fwd_engine/abstract/fwd_engine.lef
+FACING_LEF = $(FACING_LEF_$(LEVEL))
 SDC_FILE = constraints/$(LEVEL)_func.sdc
 SDC_SHIFT_FILE = constraints/$(LEVEL)_shift.sdc
 
 # layout sessions
 export LEVEL BUILD LEVEL_DIR PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES
 export SDC_FILE SDC_SHIFT_FILE DONT_USE_CELLS FILL_CELLS PHYSICAL_CELLS CORNERS
-export BLOCK_LEFS BLOCK_LIB_FILES BLOCK_FAST_LIB_FILES
+export BLOCK_LEFS BLOCK_LIB_FILES BLOCK_FAST_LIB_FILES FACING_LEF
 export SCAN_EN_FREE = 1
 
 # content stamps
@@ -123,7 +126,7 @@ $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
 	$$(RUN_LAYOUT) -log $(BUILD)/logs/$(1).log $(firstword $(filter flow/lib/%,$(2)))
 endef
 
-$(eval $(call layout_stage,2_1_floorplan,flow/lib/floorplan.tcl $(BUILD)/1_synth.v $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/pdn.tcl $(BLOCK_LEFS) $(BLOCK_LIB_FILES) $(POST_FLOORPLAN_TCL)))
+$(eval $(call layout_stage,2_1_floorplan,flow/lib/floorplan.tcl $(BUILD)/1_synth.v $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/pdn.tcl $(BLOCK_LEFS) $(BLOCK_LIB_FILES) $(FACING_LEF) $(POST_FLOORPLAN_TCL)))
 $(eval $(call layout_stage,2_2_scan_swap,flow/lib/scan_swap.tcl $(BUILD)/2_1_floorplan.odb $(POST_SCAN_SWAP_TCL)))
 $(eval $(call layout_stage,3_1_global_place,flow/lib/global_place.tcl $(BUILD)/2_2_scan_swap.odb $(PRE_GLOBAL_PLACE_TCL)))
 $(eval $(call layout_stage,3_2_scan_stitch,flow/lib/scan_stitch.tcl $(BUILD)/3_1_global_place.odb))
@@ -201,7 +204,8 @@ $(BUILD)/abstract/$(LEVEL)_%.lib: $(BUILD)/stamps/abstract
 	  $(RUN_LAYOUT) -log $(BUILD)/logs/abstract_$*.log flow/lib/abstract.tcl
 
 # partition views for the top
-# the partition's own stamps decide what is redone, so its make is always asked
+# the partition's own stamps decide what is redone, so its make is always asked; a partition named
+# in HELD_BLOCKS is read as it stands, while its own runs go on elsewhere
 define block_views
 build/$(1)/abstract/$(1).lef $(foreach corner,$(CORNERS),build/$(1)/abstract/$(1)_$(corner).lib) &: FORCE
 	$$(MAKE) LEVEL=$(1) BUILD=build/$(1) abstract
@@ -209,7 +213,7 @@ build/$(1)/abstract/$(1).lef $(foreach corner,$(CORNERS),build/$(1)/abstract/$(1
 build/$(1)/6_final.gds: FORCE
 	$$(MAKE) LEVEL=$(1) BUILD=build/$(1) gds
 endef
-$(foreach block,$(BLOCKS),$(eval $(call block_views,$(block))))
+$(foreach block,$(filter-out $(HELD_BLOCKS),$(BLOCKS)),$(eval $(call block_views,$(block))))
 
 # hand-off views
 VIEWS = $(BUILD)/views

@@ -22,6 +22,12 @@ if {[llength $srams]} {
 # so that the enable is timed and buffered like any other input
 if {![info exists ::env(SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en is held at 0 in every functional cycle and switches only around a shift, on the 10 ns
+  # clock, which leaves some 6.7 ns after its budget and uncertainty to reach the far partitions. The
+  # layout times it here only to buffer it, so five cycles stand in for that, with hold at the launch edge.
+  set_multicycle_path -setup 5 -from [get_ports scan_en]
+  set_multicycle_path -hold 4 -from [get_ports scan_en]
 }
 
 # port electrical

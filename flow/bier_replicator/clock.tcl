@@ -51,8 +51,8 @@ $root_input connect [output_net $flop_feed]
 
 # partition branch
 # a trunk up the channel to a hub in the band, then a buffer for each pair of engines that face
-# each other across the band, beside their pins or as near as the arbiter allows, and one half way
-# to the arbiter. The hub stands east of the channel, where the engine pairs come out even.
+# each other across the band, level with their pins, and one just west of the arbiter. The hub
+# stands half way between the outermost branches, so that these come out even.
 
 # the western edge of a partition that a point lies in or beside, short of its halo, else nothing
 proc blocking_partition {x y} {
@@ -68,7 +68,6 @@ proc blocking_partition {x y} {
   return ""
 }
 
-set hub_x [expr {$trunk_x + 28.0}]
 set band_low 0.0
 set band_high 1e9
 foreach iterm $partition_pins {
@@ -83,20 +82,26 @@ foreach iterm $partition_pins {
 }
 set band_middle [expr {($band_low + $band_high) / 2.0}]
 
+# a branch buffer level with its pin, or west of a partition in the way
+set branch_places {}
+foreach iterm $partition_pins {
+  lassign [$iterm getAvgXY] found pin_x
+  set branch_x [expr {$pin_x / double($micron)}]
+  set west_edge [blocking_partition $branch_x $band_middle]
+  if {$west_edge ne ""} {
+    set branch_x [expr {$west_edge - 4.0}]
+  }
+  lappend branch_places $branch_x
+}
+set hub_x [expr {([tcl::mathfunc::min {*}$branch_places] + [tcl::mathfunc::max {*}$branch_places]) / 2.0}]
+
 set trunk [add_buffer BUFx16f_ASAP7_75t_L partition_clock_trunk $trunk_x [expr {$core_low + 1.0}] $clock_net]
 set hub [add_buffer BUFx16f_ASAP7_75t_L partition_clock_hub $hub_x $band_middle [output_net $trunk]]
 
 set branches {}
 set shared {}
-foreach iterm $partition_pins {
+foreach iterm $partition_pins branch_x $branch_places {
   set inst [$iterm getInst]
-  lassign [$iterm getAvgXY] found pin_x
-  set pin_x [expr {$pin_x / double($micron)}]
-  set branch_x [expr {$pin_x < $hub_x ? $pin_x : ($hub_x + $pin_x) / 2.0}]
-  set west_edge [blocking_partition $branch_x $band_middle]
-  if {$west_edge ne ""} {
-    set branch_x [expr {$west_edge - 4.0}]
-  }
   set key [format %.0f $branch_x]
   if {[string match u_engine* [$inst getName]] && [dict exists $shared $key]} {
     set branch [dict get $shared $key]
@@ -154,52 +159,78 @@ proc flop_arrivals {} {
 }
 
 # a delay cell ahead of a root, of the size that brings the mean arrival at its sinks closest to
-# the target
+# the target, or none where the root comes closer without one
 set delay_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set delay_index 0
 proc add_delay {root target arrivals_script} {
+  set before [mean [uplevel #0 $arrivals_script]]
   lassign [$root getLocation] x y
   set delay [insert_buffer -load_pins [list "[$root getName]/A"] -buffer_cell [lindex $::delay_sizes 0] \
     -location [list [expr {$x / double($::micron)}] [expr {$y / double($::micron)}]] \
     -buffer_name clock_delay_$::delay_index -net_name clock_delay_$::delay_index]
   incr ::delay_index
+  set arrival [size_to $delay $::delay_sizes $target $arrivals_script]
+  if {abs($arrival - $target) >= abs($before - $target)} {
+    remove_buffers [get_cells [$delay getName]]
+    return [list $root $before]
+  }
+  return [list $delay $arrival]
+}
+
+# the size of a buffer that brings the mean arrival at its sinks closest to the target
+proc size_to {inst masters target arrivals_script} {
   set best ""
-  foreach master $::delay_sizes {
-    $delay swapMaster [[ord::get_db] findMaster $master]
+  foreach master $masters {
+    $inst swapMaster [[ord::get_db] findMaster $master]
     set arrival [mean [uplevel #0 $arrivals_script]]
     if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
       set best $master
       set best_arrival $arrival
     }
   }
-  $delay swapMaster [[ord::get_db] findMaster $best]
-  return [list $delay $best_arrival]
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  return $best_arrival
 }
 
-# delay cells ahead of a root until the mean arrival at its sinks comes within 5 ps of the target
+# delay cells ahead of a root while each brings the mean arrival at its sinks closer to the target
 proc delay_to {root target arrivals_script} {
   set arrival [mean [uplevel #0 $arrivals_script]]
-  for {set count 0} {$target - $arrival > 5.0 && $count < 12} {incr count} {
-    lassign [add_delay $root $target $arrivals_script] root arrival
+  for {set count 0} {$target - $arrival > 2.0 && $count < 12} {incr count} {
+    lassign [add_delay $root $target $arrivals_script] next arrival
+    if {$next eq $root} {
+      break
+    }
+    set root $next
   }
   return $arrival
 }
 
 # partition pins
-# the window is 180 to 195 ps. The branches are evened out to the latest of them with delay cells
-# ahead of the others, and all of them are delayed at the hub if that is still short of 187 ps.
+# the window is 180 to 195 ps. The branches are evened out to the latest of them, with delay cells
+# ahead of the others and then the size of each branch buffer. All of them are then brought to the
+# middle of the window with delay cells at the hub, while each comes closer, and the sizes of the
+# trunk and the hub, which move them in steps of a few ps.
 set partition_target 187.0
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  set arrivals [lmap branch $branches {branch_arrival $branch}]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  foreach branch $branches arrival $arrivals {
-    if {$latest - $arrival > 4.0} {
-      delay_to $branch [expr {$latest - 2.0}] [list branch_arrivals $branch]
-    }
-  }
+set buffer_sizes {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+estimate_parasitics -placement
+set latest [tcl::mathfunc::max {*}[lmap branch $branches {branch_arrival $branch}]]
+foreach branch $branches {
+  delay_to $branch $latest [list branch_arrivals $branch]
+  size_to $branch $buffer_sizes $latest [list branch_arrivals $branch]
 }
 delay_to $hub $partition_target partition_arrivals
+set best ""
+foreach trunk_master $buffer_sizes {
+  $trunk swapMaster [[ord::get_db] findMaster $trunk_master]
+  set arrival [size_to $hub $buffer_sizes $partition_target partition_arrivals]
+  if {$best eq "" || abs($arrival - $partition_target) < abs($best_arrival - $partition_target)} {
+    set best [list $trunk_master [[$hub getMaster] getName]]
+    set best_arrival $arrival
+  }
+}
+lassign $best trunk_master hub_master
+$trunk swapMaster [[ord::get_db] findMaster $trunk_master]
+$hub swapMaster [[ord::get_db] findMaster $hub_master]
 
 # insertion inside the partitions
 # the mean of the shortest and longest clock path in each partition's view, at the slew its pin sees

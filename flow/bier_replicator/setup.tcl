@@ -3,11 +3,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 set tap_cell TAPCELL_ASAP7_75t_R
 
 # floorplan
-# the width follows from the engines' abstracts and the channel between them, which may come out
-# a track or two narrower once the engines are put on the tracks
+# the outline follows from the partitions' abstracts and the channels between them. The engine
+# channel may come out a track or two narrower once the engines are put on the tracks. The arbiter
+# channels are two halos and six rows wide, for the buffers that the repairs put on the straight
+# wires between the arbiter and the engines; with no rows there, they put them west of the arbiter
+# and led the wires back along the channels.
 set core_margin 1.08
 set engine_channel 11.5
-set die_height 255.15
+set arbiter_channel 3.78
+# the lane and scan outputs get their port buffers in rows between the arbiter and the east edge,
+# a halo and some 3 um of cells wide; without them the buffers went west of the arbiter
+set port_strip 4.32
+# the southern engines are mirrored about x to face the band
+set macro_orientations {fwd_engine {R0 MX} replica_arbiter {R0}}
 # the outline follows from the partitions, so this is only the share of the free rows that the top
 # logic is expected to take
 set utilization 0.10

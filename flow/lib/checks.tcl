@@ -8,16 +8,54 @@ set block [ord::get_db_block]
 set failures {}
 
 # constraints
+# the modes hold scan_en constant, and the constant reaches the partitions' pins, where the timer
+# warns that it can't follow it into their timing views. A view pin from which no arc leaves holds
+# only its setup and hold checks, which the constant switches off as it does in the flat netlist.
+# A warning that names nothing but such pins passes; every other line of the report fails.
 set report $build/reports/check_setup_[file rootname [file tail $::env(CHECK_SDC_FILE)]].txt
 check_setup -verbose > $report
-if {[file size $report] > 0} {
-  lappend failures "check_setup: [string trim [read [open $report]]]"
+set held_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] && [sta::pin_sim_logic_value $pin] in {0 1} && ![llength [get_timing_edges -from $pin]]} {
+      lappend held_pins [get_full_name $pin]
+    }
+  }
+}
+set channel [open $report]
+set lines [split [string trim [read $channel]] \n]
+close $channel
+foreach line $lines {
+  if {$line eq ""} {
+    continue
+  }
+  set names {}
+  if {[regexp {: ([^:]+)\.$} $line -> list]} {
+    set names [lmap name [split $list ,] {string trim $name}]
+  }
+  set others [lmap name $names {expr {$name in $held_pins ? [continue] : $name}}]
+  if {[llength $names] && ![llength $others]} {
+    puts "check_setup: constants on partition pins with checks only: [join $names {, }]"
+  } else {
+    lappend failures "check_setup: $line"
+  }
 }
 
 # placement
 if {[catch {check_placement -verbose} message]} {
   lappend failures "check_placement: $message"
 }
+
+# macros
+# a level names the orientations of each macro master in macro_orientations; one that names none
+# keeps the rule of the SRAMs, upright or mirrored about y and never rotated
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
@@ -36,8 +74,16 @@ foreach inst [$block getInsts] {
   if {[$box xMin] % $grid || [$box yMin] % $grid} {
     lappend failures "macro $name is off the manufacturing grid"
   }
-  if {[$inst getOrient] ni {R0 MY}} {
-    lappend failures "macro $name is turned to [$inst getOrient]"
+  set master [[$inst getMaster] getName]
+  if {![info exists ::macro_orientations]} {
+    set allowed {R0 MY}
+  } elseif {[dict exists $::macro_orientations $master]} {
+    set allowed [dict get $::macro_orientations $master]
+  } else {
+    set allowed {}
+  }
+  if {[$inst getOrient] ni $allowed} {
+    lappend failures "macro $name ($master) is turned to [$inst getOrient], allowed: $allowed"
   }
   foreach other $macros {
     lassign $other other_name other_box

@@ -37,6 +37,7 @@ set root [lindex [lmap iterm [[[$block findBTerm clk] getNet] getITerms] {
 set micron [$block getDbUnitsPerMicron]
 set arrival [mean_arrival]
 set index 0
+set delay_cells {}
 while {$insertion_target - $arrival > 5.0 && $index < 10} {
   lassign [$root getLocation] x y
   set root [insert_buffer -load_pins [list "[$root getName]/A"] -buffer_cell [lindex $delay_sizes 0] \
@@ -52,8 +53,13 @@ while {$insertion_target - $arrival > 5.0 && $index < 10} {
     }
   }
   $root swapMaster [[ord::get_db] findMaster $best]
-  set_dont_touch $root
+  lappend delay_cells $root
   set arrival $best_arrival
   incr index
+}
+
+# a delay cell under dont_touch takes no other ahead of it, so all are held once the chain stands
+foreach cell $delay_cells {
+  set_dont_touch $cell
 }
 puts [format "clock: mean arrival at the flops %.1f ps after %d delay cells" $arrival $index]

@@ -14,12 +14,47 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
 }
 
+# replica pins of the engines
+# the arbiter meets u_engine1 and u_engine3 across channels of a few um, too narrow for wires to
+# turn along them, so its north and south pins take the x of the engine pins they meet, read from
+# the engine's abstract. The top places the arbiter to match.
+set engine_pins {}
+set pin ""
+set lef [open $::env(FACING_LEF)]
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*SIZE ([0-9.]+) BY} $line -> engine_width]} {
+    continue
+  }
+  if {[regexp {^\s*PIN (\S+)} $line -> name]} {
+    set pin [expr {[string match rep_* $name] ? $name : ""}]
+    continue
+  }
+  if {$pin ne "" && [regexp {^\s*RECT\s+([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+)} $line -> x0 x1]} {
+    dict set engine_pins $pin [expr {($x0 + $x1) / 2.0}]
+    set pin ""
+  }
+}
+close $lef
+if {![info exists engine_width]} {
+  error "no size in $::env(FACING_LEF)"
+}
+if {[dict size $engine_pins] != 584} {
+  error "[dict size $engine_pins] replica pins in $::env(FACING_LEF), expected 584"
+}
+set engine_west [tcl::mathfunc::min {*}[dict values $engine_pins]]
+
 # outline
-# the height is the band's, less a channel above and below; the width follows from the utilization
+# the width reaches from just west of the engine's replica pins to its east edge, and the height
+# follows from the utilization. The arbiter's origin lies a whole number of 0.576 um steps east
+# of the engine's, the step that the pitches of all layers share, so the facing pins stay on the
+# same tracks.
 set margin [expr {4 * $row_height}]
-set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {ceil($cell_area / $utilization / $core_height / $site_width) * $site_width}]
-puts [format "floorplan: cell area %.1f um2, core %.2f x %.2f um" $cell_area $core_width $core_height]
+set track_step 0.576
+set offset [expr {floor(($engine_west - 1.0) / $track_step) * $track_step}]
+set core_width [expr {floor(($engine_width - $offset - 2 * $margin) / $site_width) * $site_width}]
+set core_height [expr {ceil($cell_area / $utilization / $core_width / $row_height) * $row_height}]
+puts [format "floorplan: cell area %.1f um2, core %.2f x %.2f um, %.3f um east of the engine's origin" \
+  $cell_area $core_width $core_height $offset]
 
 set core_lx $margin
 set core_ly $margin
@@ -78,8 +113,6 @@ proc port_names {args} {
   return $names
 }
 
-set core_middle [expr {($core_lx + $core_ux) / 2.0}]
-
 # lanes leave east, lane 0 northmost, each credit beside its data
 set east {}
 foreach lane {0 1 2 3} {
@@ -90,15 +123,22 @@ place_pin_column $east right $::pin_layers_horizontal $core_uy $core_ly
 
 # engines 0 and 2 arrive along the band from the west, with the clock, reset and scan between them;
 # the top's clock reaches the west edge through the band, where the south edge faces a channel too
-# narrow for its buffers
-set west [port_names eng0_rep_valid* eng0_rep_data0* eng0_rep_data1* eng0_rep_credit*]
+# narrow for its buffers. The wires from the engine above turn east the higher the further east
+# their engine pin lies, and those from the engine below the lower, so that they need not cross.
+proc by_engine_x {engine order} {
+  set pairs [lmap {name x} $::engine_pins {list ${engine}_$name $x}]
+  lmap pair [lsort -real -index 1 $order $pairs] {lindex $pair 0}
+}
+set west [by_engine_x eng0 -decreasing]
 lappend west {*}[port_names rst_n scan_en] clk {*}[port_names scan_in*]
-lappend west {*}[port_names eng2_rep_valid* eng2_rep_data0* eng2_rep_data1* eng2_rep_credit*]
+lappend west {*}[by_engine_x eng2 -increasing]
 place_pin_column $west left $::pin_layers_horizontal $core_uy $core_ly
 
-# engines 1 and 3 face the arbiter from above and below, their replica ports at their east ends
-set north [port_names eng1_rep_valid* eng1_rep_data0* eng1_rep_data1* eng1_rep_credit*]
-place_pin_column $north top $::pin_layers_vertical $core_ux $core_middle
-set south [port_names eng3_rep_valid* eng3_rep_data0* eng3_rep_data1* eng3_rep_credit*]
-place_pin_column $south bottom $::pin_layers_vertical $core_ux $core_middle
-
+# engines 1 and 3 face the arbiter from above and below, each pin straight across from its engine pin
+set die [$block getDieArea]
+foreach {engine y} [list eng1 [ord::dbu_to_microns [$die yMax]] eng3 [ord::dbu_to_microns [$die yMin]]] {
+  dict for {name x} $engine_pins {
+    place_pin -pin_name ${engine}_$name -layer [lindex $::pin_layers_vertical 0] \
+      -location [list [expr {$x - $offset}] $y] -pin_size {0.024 0.084} -force_to_die_boundary
+  }
+}
