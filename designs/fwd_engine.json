@@ -42,7 +42,8 @@
       "+test=drops",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=fairness"
     ]
   },
   "spec": "doc/specification.rst",
