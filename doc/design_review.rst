@@ -3,8 +3,12 @@ Design Review
 
 The architecture was reviewed before design work by engineers who had no part
 in writing it. They worked concrete cases through it step by step and reported
-only faults that they could show with a failing case. Every finding below was
-fixed in the architecture, and the fixes are part of the Specification.
+only faults that they could show with a failing case. Findings R10 to R12 came
+from a second reading of the architecture against the requirements, and R13
+from the testbench's fairness run after the R10 fix. Every finding below was
+fixed, and the fixes are part of the Specification. Where a row says that a
+test failed before its fix, the test was run on the RTL as it stood before the
+change.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +110,62 @@ fixed in the architecture, and the fixes are part of the Specification.
        about 25%, and is signed off at 1.30 ns.
      - Base sign-off record with the count of 1.25 ns failing endpoints per
        partition. Not yet run.
+   * - R10
+     - Egress congestion let each engine send about one replica every two
+       cycles, with its queue full and all eight contexts busy. A context
+       whose iteration needed two queue entries found at most one free at
+       every S6, while the other contexts, needing one each, took every entry
+       as it freed. It repeated for as long as the load lasted, while later
+       headers completed. The throughput runs could not show it, because the
+       total output was unchanged.
+     - high
+     - The first context refused for room is recorded. Until its iteration is
+       queued, readbacks and the iterations of other contexts enter the queue
+       only if ``PICKS`` entries stay free afterwards.
+     - ``+test=fairness`` (every header's completion against a bound of
+       1,248 cycles; before the fix the worst header took 2,951), and RTL
+       assertions on the reserve and on a record that lasts at most 14 cycles
+       once ``PICKS`` entries are free.
+   * - R11
+     - In sub-domain 0, SI 0, bit 5 was reached through neighbor 1, and in
+       sub-domain 1 the same SI and bit meant a router behind neighbor 2. The
+       table address held only ``{SI[1:0], bit position}``, so a header of
+       sub-domain 1 went to neighbor 1, and loading sub-domain 1's entry
+       misrouted sub-domain 0 instead. A model written from the same rule
+       made the same error.
+     - high
+     - Each table set has a ``{valid, sub-domain, SI}`` tag, written by a tag
+       write (write entry with bit 277 set) and readable in the status
+       readback. The top chooses the lowest matching set and drops and counts
+       a header that matches none.
+     - ``+test=config`` (seven directed cases: both sub-domains of one SI
+       reaching their own neighbors, lowest matching set, no match counted
+       before an empty BitString, headers either side of a tag write, a tag
+       write in the first cycle after initialization, tag writes taking one
+       cycle each, and the error-injection write ignoring bits 278:277; all
+       seven failed before the fix).
+   * - R12
+     - Lane 3 had no credit and lanes 0 to 2 each received one credit every
+       three cycles in turn, with engines 1 to 3 backlogged and a readback at
+       the head of engine 0. Round robin from the engine served last gave
+       lane 0 to another engine each time it freed, so the readback, and the
+       eight contexts behind it, could wait forever.
+     - medium
+     - While a readback waits at a buffer head, replicas use lanes 1 to 3 only.
+       This was already so in the RTL. Waiting readbacks of several engines
+       now rotate on a pointer of their own, because the shared pointer could
+       return to the same engine at every lane 0 credit (found by reading the
+       RTL, not by a failing run).
+     - ``+test=fairness`` (four directed readback cases, which passed before
+       and after the change). No assertion yet covers the readback rotation.
+   * - R13
+     - With one lane open per cycle, an engine's slot 0 buffer always ranked
+       ahead of its slot 1, and the engine refilled slot 0 whenever it had
+       credit. Replicas in slot 1 waited as long as traffic lasted, and headers
+       took up to 4,444 cycles to complete against 165 for the rest.
+     - high
+     - Replicas are granted round robin over the eight buffers, starting after
+       the buffer granted last.
+     - ``+test=fairness`` (completion bound on every header), and an RTL
+       assertion that a replica at a buffer head is granted before eight grants
+       to other buffers.

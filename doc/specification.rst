@@ -507,50 +507,78 @@ Floorplan
 Top
 ~~~
 
-The top outline is about 505 by 255 um, long along the replica path. The
-engines stand in two rows, and a middle band runs between the rows from the
-west edge to the east edge.
+The top outline is 579.528 by 294.300 um (1.97 to 1), long along the replica
+path. The engines stand in two rows, and a middle band runs between the rows
+from the west edge to the east edge.
 
 ::
 
    +---------------------------+  +---------------------------+
    |       u_engine0 (N)       |  |       u_engine1 (N)       |
-   +---------------------------+  +---------------------------+
+   +---------------------------+  +-----+---------------------+
    | top logic: link, skid, steering, header bus | u_arbiter  |=> lanes
-   +---------------------------+  +---------------------------+
+   +---------------------------+  +-----+---------------------+
    |       u_engine2 (MX)      |  |       u_engine3 (MX)      |
    +---------------------------+  +---------------------------+
                            clk (south, middle)
 
-The width is two engines and one channel (2 x 245 + 12 = 502 um). The height is
-two engine rows and the band (2 x 92 + 70 = 254 um), with the band's 70 um
-including its channels to the engine rows. Channels between partitions are at
-most 12 um. The pin edges are given in the Interface, section Ports. The outline
-is fixed at RTL freeze.
+The outline follows from the partitions, which the first synthesis sized at
+their starting utilization:
 
-The band must carry about 1,500 east-going wires west of the arbiter: the
-replica ports of ``u_engine0`` and ``u_engine2`` (2 x 584) and the header bus
-(288 data bits and the per-engine controls). On M2, M4 and M6 at half their
-tracks (pitches 36, 48 and 64 nm, so 32 usable tracks per um) that takes about
-47 um. The arbiter's west edge carries the ports of ``u_engine0`` and
-``u_engine2`` (1,168 pins) and its east edge the four lanes (1,168 pins). On M4
-and M6 with every other track used (18 pins per um) that takes about 64 um of
-edge, which sets the band at about 70 um.
+=============================== ========================= =========================
+Item                            Derivation                Size
+=============================== ========================= =========================
+Engine                          core at 53%, one macro    280.80 x 91.80 um
+                                row
+Arbiter                         core at 52%, west edge    124.69 x 100.98 um
+                                at the engines' replica
+                                pins
+Width                           two engines, one channel, 2 x 280.80 + 10.85 + 4.32
+                                the east port strip and   + 2.76 = 579.53 um
+                                the core margin
+Height                          two engine rows and the   2 x 91.80 + 110.70
+                                band                      = 294.30 um
+Channels                        engine to engine, arbiter 10.85, 3.67 and 3.89 um
+                                to the engine rows
+=============================== ========================= =========================
+
+An outline of 505 by 255 um was first estimated for engines of about 245 um.
+The engines came out about a fifth larger than estimated (section Sizing), so
+at 53% each is 280.80 um wide, and two of them with their channel set the width. The band is
+then made tall enough for the arbiter at 52% with its north and south edges
+under the engines' replica pins, which brings the outline to about 2 to 1.
+
+Channels between partitions are at most 12 um. The arbiter's channels to the
+engine rows hold six rows of cells, so that buffers on the replica wires stand
+beside their pins. A strip of 4.32 um along the east edge holds the lane port
+buffers. The pin edges are given in the Interface, section Ports: the header,
+configuration, reset and scan input pins lie on the west edge within the band,
+the lanes lie on the east edge level with the arbiter's lane pins, lane 0
+northmost with each credit beside its data, and ``clk`` is at the middle of the
+south edge on M5. The outline is fixed at RTL freeze.
+
+The band carries about 1,500 east-going wires west of the arbiter: the replica
+ports of ``u_engine0`` and ``u_engine2`` (2 x 584) and the header bus (288 data
+bits and the per-engine controls). On M2, M4 and M6 at half their tracks
+(pitches 36, 48 and 64 nm, so 32 usable tracks per um) that takes about 47 um
+of the band's 110.70 um. The partitions block M1 to M6 over their whole area,
+so every top wire that crosses a partition runs on M7.
 
 The arbiter sits at the east end of the band, under ``u_engine1`` and over
 ``u_engine3``, and the lanes leave its east edge. ``u_engine1`` and
 ``u_engine3`` reach it through its north and south edges, and ``u_engine0`` and
-``u_engine2`` through its west edge along the band. Its width follows from its
-cell area at 52% utilization and is set at the first synthesis. Its slot buffers,
-capture registers and lane registers alone hold about 12,800 flip-flops
-(8 x 4 x 290 + 8 x 290 + 4 x 290), about 4,700 um2 as scan flip-flops of
-0.36 um2. At 52% on a height of about 64 um that alone gives a width of about
-140 um (an estimate), which still fits under ``u_engine1``.
+``u_engine2`` through its west edge along the band. Its north and south pins
+stand at the x of the engine pins that they meet, read from the engine's
+abstract, because the narrow channels leave no room for the wires to turn. A
+first top with the arbiter's pins in two blocks 25 to 120 um east of the engine
+pins sent about 900 replica wires back along the channels to its west edge and
+overflowed global routing. The arbiter's west pins are ordered by the x of the
+engine pins, so the band's wires do not cross.
 
 Engine
 ~~~~~~
 
-An engine is about 245 by 92 um, with one row of macros about 84 um high. The
+An engine is 280.80 by 91.80 um, with one row of macros about 84 um high. The
 macro pins are on one vertical edge, so the macros stand in facing pairs
 (orientations N and FN, never rotated) with a logic stripe between the two
 macros of each pair. The low-half mask macros of the four banks stand in the
@@ -558,7 +586,10 @@ west half and the high-half mask macros in the east half, so the clear and merge
 logic of bit ``i`` sits beside the macros that return bit ``i``. The neighbor
 word macros (42 um high, two to a column) and the control (issue, encoder,
 grant, compare) are in the middle. The macros take 8 x 16.72 + 2 x 8.36 =
-150.5 um of the width, which leaves about 95 um for the stripes.
+150.5 um of the width, which leaves about 130 um for the stripes. The two word
+macros of a column stand 0.192 um apart, and macros standing back to back at
+least 72 nm apart, because their M4 supply pins end 48 nm from their edge and
+M4 needs 72 nm of spacing to the neighbor's obstruction.
 
 All engine ports are on the edge that faces the band, with the replica ports
 at the east end and the header ports at the west end. The southern engines are
@@ -639,4 +670,25 @@ raise the iterations per header. An engine receives one header every 8 cycles
 and keeps it 7 cycles per iteration, so its eight contexts suffice up to
 8 x 8 / 7 = 9.1 iterations per header, and its one issue per cycle up to 8.
 ``PICKS`` is chosen at the first synthesis from the loop's timing and cell
-count, and the measured counts are recorded in the run records.
+count. The first synthesis counted 27,287 cells per engine at ``PICKS`` = 2,
+31,946 at 3 and 34,423 at 4, so ``PICKS`` is 2, the count nearest the estimate.
+The reference model gives 4.05 iterations for the workload header at two picks,
+within the 8 that one issue per cycle allows.
+
+The synthesized counts of the current RTL are below. The engine and the arbiter
+are about a fifth above their estimates, and the top logic is well below its
+estimate, because its steering, parity and skid buffer need little logic. No
+logic was added or removed to approach an estimate.
+
+=================== =========== =========== ====================================
+Level               Estimate    Synthesized Routed (without fill and taps)
+=================== =========== =========== ====================================
+``fwd_engine``      23,000      28,105      39,872 (7,737 hold buffers)
+``replica_arbiter`` 22,000      26,762      about 45,000 (18,198 hold buffers)
+Top logic           9,000       3,427       see the run records
+=================== =========== =========== ====================================
+
+Most of the growth from synthesis to routing is hold buffers. Every partition
+input has a minimum input delay of zero against the mean clock arrival, and
+every scan input of a flip-flop is driven by the previous flip-flop of its
+chain, so hold is repaired on both with buffers.
