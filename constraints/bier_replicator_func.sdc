@@ -63,6 +63,6 @@ set_input_delay {*}$outside -max [expr {0.30 * $period}] [get_ports {scan_en sca
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 # the tester reads scan_out only in shift mode, where it has 30% of the 10 ns period. In this mode
 # the chains of the west engines cross the whole top to the east edge after the engine's own 30%,
-# so the port keeps a zero output delay and is timed only to stay constrained.
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+# so the port keeps a token output delay of 1% and is timed only to stay constrained.
+set_output_delay {*}$outside -max [expr {0.01 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -441,8 +441,8 @@ from a flip-flop beside its pin.
 The scan ports have 30% of the period in both modes, except ``scan_out`` in
 functional mode. The tester reads it only in shift mode, and in functional mode
 the chains of ``u_engine0`` and ``u_engine2`` would need the engine's own 70% and
-then the whole width of the top, so it keeps a zero output delay there and is
-timed only to stay constrained.
+then the whole width of the top, so it keeps a token output delay of 1% there and
+is timed only to stay constrained.
 
 Each of these paths starts or ends at a register beside its pin
 (``hdr_ready``, the link register, the lane registers and the credit capture

@@ -17,12 +17,12 @@ sdc = ["constraints/bier_replicator_shift.sdc"]
 
 # the header parser and egress queue drive and load the pins through buffers of this size. The
 # scan inputs get the 30% of a registered port; scan_out carries nothing in this mode and is
-# held to no output budget here, only in shift mode
+# held to a token 1% here, and to its 30% only in shift mode
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_pct = [0, 30]
-output_pct = [0, 0]
+output_pct = [0, 1]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
