@@ -17,9 +17,10 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+# a net never takes its driver's name, since a netlist reader cannot tell the two apart
 proc add_buffer {master name x y input} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net

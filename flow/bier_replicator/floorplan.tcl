@@ -156,7 +156,7 @@ foreach bterm [$block getBTerms] {
   if {![llength $drivers]} {
     continue
   }
-  set inst [odb::dbInst_create $block $buffer_master partition_scan_out_$index]
+  set inst [odb::dbInst_create $block $buffer_master partition_scan_out_buffer_$index]
   set inner [odb::dbNet_create $block partition_scan_out_$index]
   set driver [lindex $drivers 0]
   $driver disconnect
@@ -194,7 +194,7 @@ set chain {}
 foreach x $stops {
   set name scan_en_chain_[llength $chain]
   set buffer [odb::dbInst_create $block $chain_master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
   $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $band_middle]
