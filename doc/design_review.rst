@@ -99,8 +99,10 @@ change.
      - Top pin to partition pins 180 to 195 ps, partition pin to sinks 250 to
        290 ps, every sink within 430 to 485 ps, and SRAM offsets kept within
        the 40 ps of their partition.
-     - Flat insertion and skew script on the routed top, base and ECO. Not yet
-       run.
+     - The flat insertion and skew check of the project's own scripts on the
+       routed top, base and ECO. It is written and fails on a clock made 400 ps
+       late, but it cannot run on the routed block yet, because the extraction
+       leaves four scan output nets of each partition unjoined.
    * - R9
      - An ECO round may touch about 920 instances of an engine, and one SLVT
        swap gains 7 to 18 ps at SS. A base repaired to zero slack at 1.30 ns
@@ -108,8 +110,10 @@ change.
      - medium
      - The base is repaired with about 50 ps of setup margin and SLVT up to
        about 25%, and is signed off at 1.30 ns.
-     - Base sign-off record with the count of 1.25 ns failing endpoints per
-       partition. Not yet run.
+     - The 1.25 ns failing-endpoint count of the project's own scripts, per
+       partition on its routed database. It is written and fails on a design
+       slowed by a 1.5 times cell derate, but it cannot run on the routed
+       partitions yet, for the same extraction fault as R8.
    * - R10
      - Egress congestion let each engine send about one replica every two
        cycles, with its queue full and all eight contexts busy. A context

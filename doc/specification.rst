@@ -267,18 +267,17 @@ Throughput
 ----------
 
 The required rate is one header every two cycles on headers of 16 set bits
-across 6 neighbors. At ``PICKS`` = 4 such a header needs about 3.3 iterations on
-average (2 to 6, depending on bank conflicts and same-neighbor picks). This
-figure is an estimate, and the workload run measures the real one.
+across 6 neighbors. At ``PICKS`` = 2 such a header needs 4.05 iterations on
+average in the reference model, more or fewer depending on bank conflicts and
+same-neighbor picks. The workload run measures the rate itself.
 
 ========================================= ========================================
 Quantity                                  Derivation
 ========================================= ========================================
 Headers per engine                        0.5 / 4 = one header every 8 cycles
-Time in an engine                         3.3 x 7 = about 23 cycles (21 to 28 for
-                                          3 to 4 iterations)
-Issue slots used                          3.3 / 8 = 0.41 of one per cycle
-Busy contexts                             23 / 8 = about 3 of 8
+Time in an engine                         4.05 x 7 = about 28 cycles
+Issue slots used                          4.05 / 8 = 0.51 of one per cycle
+Busy contexts                             28 / 8 = about 3.5 of 8
 Replicas per cycle                        0.5 x 6 = 3 over 4 lanes, 0.75 per lane
 Replicas per engine                       6 / 8 = 0.75 per cycle over two slots
 ========================================= ========================================
@@ -286,14 +285,16 @@ Replicas per engine                       6 / 8 = 0.75 per cycle over two slots
 At saturation the slowest of four resources sets the rate. The link and the top
 take one beat per cycle, which is 1.0 cycle per header. The lanes carry four
 beats per cycle, which is 1.5 cycles per header at six replicas. The issue slots
-give four iterations per cycle, which is 0.83 cycles per header, and the 32
-contexts, each held for 23 cycles, give 0.72. The lanes therefore set the limit
-at 1.5 cycles per header, 25% inside the requirement.
+give four iterations per cycle, which is 1.01 cycles per header, and the 32
+contexts, each held for 28 cycles, give 0.89. The lanes therefore set the limit
+at 1.5 cycles per header, 25% inside the requirement, and the workload run
+measures 1.50.
 
 The replica queue must never hold back issue. Reserving ``PICKS`` queue entries
-at S0 would allow only two iterations per engine in the loop, which is 2/7 =
-0.29 iterations per cycle against the 0.41 needed, or about 2.9 cycles per
-header. Without a reservation the queue fills at 0.75 beats per cycle on average
+at S0 would allow only 8 / ``PICKS`` iterations per engine in the loop. At the
+planned ``PICKS`` = 4 that is 2/7 = 0.29 iterations per cycle against the 0.41
+needed, about 2.9 cycles per header, and at ``PICKS`` = 2 it is 4/7 = 0.57
+against 0.51, with no room for bursts. Without a reservation the queue fills at 0.75 beats per cycle on average
 and drains at up to two, and an iteration repeats only while the arbiter or the
 lanes hold back credit.
 

@@ -4,8 +4,12 @@ Runs
 Each row is one run of the flow at 1.30 ns SS with 5% derate. Setup and hold
 figures are the worst slack, TNS is the total negative setup slack, and
 overflow is the global placement overflow until a level is routed, after which
-it is the global routing overflow. Area is the standard-cell area reported by
-the flow. A dash means that the stage does not give the figure.
+it is the global routing overflow in tracks. The DRC count is the router's own
+count after detailed routing, or sign-off's routing check where two figures are
+given (router / sign-off). Area is the design area with the macros for the
+placement rows and the standard-cell area from routing on. Route rows give the
+flow's final reports (setup at SS, hold at FF), sign-off rows the sign-off
+command's. A dash means that the stage does not give the figure.
 
 ========================= ========== ================ ========= ======= ========= ========== ===== ========= ==========================
 Run                       Commit     Level            Stage     WNS ps  TNS ps    Hold ps    Ovfl  DRC       Area um2 / record
@@ -16,4 +20,13 @@ engine first placement    before     fwd_engine       placement -98.5   -       
 engine placement          4512749    fwd_engine       placement +65.0   0         -          0.098 -         18,483
 engine clock tree         115ea35    fwd_engine       cts       +278.2  0         +15.0      0.098 -         18,611
 arbiter placement         115ea35    replica_arbiter  placement +340.0  0         -8.8       0.098 -         6,578
+engine routed             8503a60    fwd_engine       route     +244.5  0         +13.2      0     14 / 2    6,464      engine_signoff.rst
+engine sign-off 1         8503a60    fwd_engine       sign-off  +260.2  0         +13.9      -     2         6,464      engine_signoff.rst
+arbiter routed            8503a60    replica_arbiter  route     +294.7  0         +15.1      0     0         -
+top first global route    before     bier_replicator  grt       -100.6  -         -          100k  -         -          top_routing.rst
+                          0d211d8
+engine routed             0e396d5    fwd_engine       route     +170.4  0         +17.1      0     0         6,511
+engine sign-off 2         0e396d5    fwd_engine       sign-off  +184.0  0         +13.0      -     0         6,511      engine_signoff.rst
+arbiter routed            0d211d8    replica_arbiter  route     +326.8  0         +15.1      0     0         -
+top routed                3c1b1da    bier_replicator  route     +121.5  0         +16.5      0     0         -          top_routing.rst
 ========================= ========== ================ ========= ======= ========= ========== ===== ========= ==========================

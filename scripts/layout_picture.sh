@@ -15,8 +15,10 @@ fi
 export DEF="$2"
 export PICTURE="$3"
 export PICTURE_WIDTH="${4:-800}"
-QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > "$PICTURE.log" 2>&1 || {
-  tail -n 20 "$PICTURE.log"
+mkdir -p build/pictures
+log=build/pictures/$(basename "$PICTURE" .png).log
+QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > "$log" 2>&1 || {
+  tail -n 20 "$log"
   exit 1
 }
 test -s "$PICTURE"

@@ -1,0 +1,31 @@
+name,figure,value
+fwd_engine,bench_cycles_per_header,1.5
+fwd_engine,bench_window_end_ns,3389.1
+fwd_engine,bench_window_start_ns,1394.9
+fwd_engine,cell_area_um2,6511.44
+fwd_engine,core_area_um2,24977.3
+fwd_engine,die_area_um2,25777.4
+fwd_engine,excepted_endpoints,0
+fwd_engine,exceptions,2
+fwd_engine,hold_slack_ns,0.013037
+fwd_engine,period_ns,1.3
+fwd_engine,power_mw,53.9334
+fwd_engine,setup_slack_ns,0.183958
+fwd_engine,synth_cells,28093
+fwd_engine,timed_endpoints,40000
+fwd_engine,wire_length_um,553575
+replica_arbiter,bench_cycles_per_header,1.5
+replica_arbiter,bench_window_end_ns,3389.1
+replica_arbiter,bench_window_start_ns,1394.9
+replica_arbiter,cell_area_um2,8193.65
+replica_arbiter,core_area_um2,12108
+replica_arbiter,die_area_um2,12590.8
+replica_arbiter,excepted_endpoints,0
+replica_arbiter,exceptions,2
+replica_arbiter,hold_slack_ns,0.013728
+replica_arbiter,period_ns,1.3
+replica_arbiter,power_mw,7.32226
+replica_arbiter,setup_slack_ns,0.333206
+replica_arbiter,synth_cells,26762
+replica_arbiter,timed_endpoints,54016
+replica_arbiter,wire_length_um,463688
