@@ -101,8 +101,8 @@ change.
        the 40 ps of their partition.
      - The flat insertion and skew check of the project's own scripts on the
        routed top, base and ECO. It is written and fails on a clock made 400 ps
-       late, but it cannot run on the routed block yet, because the extraction
-       leaves four scan output nets of each partition unjoined.
+       late, but it cannot run on the routed block yet, because read flat the
+       arbiter's extracted parasitics leave four of its nets unjoined.
    * - R9
      - An ECO round may touch about 920 instances of an engine, and one SLVT
        swap gains 7 to 18 ps at SS. A base repaired to zero slack at 1.30 ns
@@ -111,9 +111,10 @@ change.
      - The base is repaired with about 50 ps of setup margin and SLVT up to
        about 25%, and is signed off at 1.30 ns.
      - The 1.25 ns failing-endpoint count of the project's own scripts, per
-       partition on its routed database. It is written and fails on a design
-       slowed by a 1.5 times cell derate, but it cannot run on the routed
-       partitions yet, for the same extraction fault as R8.
+       partition on its routed database with its sign-off parasitics, which
+       fails on a design slowed by a 1.5 times cell derate. On the base of the
+       first sign-off pass no endpoint fails in either partition (worst slack
+       at 1.25 ns +135.2 ps in the engine and +283.5 ps in the arbiter).
    * - R10
      - Egress congestion let each engine send about one replica every two
        cycles, with its queue full and all eight contexts busy. A context

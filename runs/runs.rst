@@ -29,4 +29,9 @@ engine routed             0e396d5    fwd_engine       route     +170.4  0       
 engine sign-off 2         0e396d5    fwd_engine       sign-off  +184.0  0         +13.0      -     0         6,511      engine_signoff.rst
 arbiter routed            0d211d8    replica_arbiter  route     +326.8  0         +15.1      0     0         -
 top routed                3c1b1da    bier_replicator  route     +121.5  0         +16.5      0     0         -          top_routing.rst
+engine placement          0e396d5    fwd_engine       placement +51.8   0         -8.7       -     -         -
+arbiter placement         0d211d8    replica_arbiter  placement +338.9  0         -8.7       -     -         -
+top placement             3c1b1da    bier_replicator  placement +91.7   0         +2.6       -     -         -
+arbiter sign-off 1        0d211d8    replica_arbiter  sign-off  +333.2  0         +13.7      -     0         8,194      signoff_first_pass.rst
+top sign-off 1            3c1b1da    bier_replicator  sign-off  +128.7  0         +16.1      -     0         2,574      signoff_first_pass.rst
 ========================= ========== ================ ========= ======= ========= ========== ===== ========= ==========================

@@ -1,4 +1,20 @@
 name,figure,value
+bier_replicator,bench_cycles_per_header,1.5
+bier_replicator,bench_window_end_ns,3389.1
+bier_replicator,bench_window_start_ns,1394.9
+bier_replicator,cell_area_um2,2573.6
+bier_replicator,core_area_um2,168672
+bier_replicator,die_area_um2,170555
+bier_replicator,excepted_endpoints,4
+bier_replicator,exceptions,6
+bier_replicator,hold_slack_ns,0.016127
+bier_replicator,max_delays_ns,5.65
+bier_replicator,period_ns,1.3
+bier_replicator,power_mw,225.196
+bier_replicator,setup_slack_ns,0.128689
+bier_replicator,synth_cells,3422
+bier_replicator,timed_endpoints,14756
+bier_replicator,wire_length_um,556322
 fwd_engine,bench_cycles_per_header,1.5
 fwd_engine,bench_window_end_ns,3389.1
 fwd_engine,bench_window_start_ns,1394.9
