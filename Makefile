@@ -90,7 +90,7 @@ endef
 FLOW_LIB = flow/lib/flow.tcl $(LEVEL_DIR)/setup.tcl $(SDC_FILE) $(SDC_SHIFT_FILE)
 
 .PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route fill final gds views
-.PHONY: def checks equiv abstract ci ci-flow signoff clean
+.PHONY: def checks equiv abstract ci ci-flow signoff bump_sources clean
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 scan_swap: $(BUILD)/2_2_scan_swap.odb
@@ -136,13 +136,14 @@ $(eval $(call layout_stage,5_1_global_route,flow/lib/global_route.tcl $(BUILD)/4
 $(eval $(call layout_stage,5_2_route,flow/lib/detail_route.tcl $(BUILD)/5_1_global_route.odb $(POST_DETAIL_ROUTE_TCL)))
 $(eval $(call layout_stage,5_3_fill,flow/lib/fill.tcl $(BUILD)/5_2_route.odb))
 
-# final layout: database, DEF, netlists and parasitics, written before the extraction
-$(BUILD)/stamps/6_final: flow/lib/final.tcl $(BUILD)/5_3_fill.odb $(FLOW_LIB) FORCE
+# final layout: database, DEF and netlists, then the parasitics from the DEF
+$(BUILD)/stamps/6_final: flow/lib/final.tcl flow/lib/extract.tcl $(BUILD)/5_3_fill.odb $(FLOW_LIB) FORCE
 	$(call stamp,$(PHYSICAL_CELLS) $(CORNERS))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final_equiv.v \
   $(foreach corner,$(CORNERS),$(BUILD)/6_final_$(corner).spef) &: $(BUILD)/stamps/6_final
 	$(RUN_LAYOUT) -log $(BUILD)/logs/6_final.log flow/lib/final.tcl
+	$(RUN_LAYOUT) -log $(BUILD)/logs/6_final_extract.log flow/lib/extract.tcl
 
 # final timing, one session a mode and corner as sign-off times it
 # the slow session of each mode also writes the constraints as read
@@ -241,7 +242,9 @@ ci-flow:
 
 # every level to its stream and sign-off, partitions first, then the project's own checks
 # a failed step is counted and the rest still run
+# SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv
 SIGNOFF_LEVELS = fwd_engine replica_arbiter bier_replicator
+SIGNOFF_ARGS ?=
 signoff:
 	@failed=""; \
 	for level in $(BLOCKS_bier_replicator); do \
@@ -249,11 +252,16 @@ signoff:
 	done; \
 	$(MAKE) LEVEL=bier_replicator BUILD=build/bier_replicator ABSTRACT_STAGE=6_final final \
 	  || failed="$$failed final:bier_replicator"; \
+	$(MAKE) bump_sources || failed="$$failed bump_sources"; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j 8 || failed="$$failed signoff:$$level"; \
+	  signoff run signoff/$$level.toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff:$$level"; \
 	done; \
 	scripts/own_checks.sh || failed="$$failed own_checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
+
+# the top's supply feed points for sign-off, from its routed grid
+bump_sources: build/bier_replicator/6_final.def
+	$(PYTHON_EXE) scripts/bump_sources.py --def build/bier_replicator/6_final.def --out signoff/bier_replicator.bumps.toml
 
 clean:
 	rm -rf $(BUILD)

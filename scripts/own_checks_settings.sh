@@ -8,7 +8,9 @@ STAGE=${OWN_CHECKS_STAGE:-6_final}
 BUILD_ROOT=${OWN_CHECKS_BUILD:-build}
 SIGNOFF_ROOT=${OWN_CHECKS_SIGNOFF:-build/signoff}
 THREADS=4
-export TOP PARTITIONS ENGINES ARBITER STAGE BUILD_ROOT SIGNOFF_ROOT THREADS
+# supply at the typical corner, where sign-off takes power and drop
+SUPPLY_VOLTS=0.7
+export TOP PARTITIONS ENGINES ARBITER STAGE BUILD_ROOT SIGNOFF_ROOT THREADS SUPPLY_VOLTS
 
 # kit files and the router's command, as the flow names them, with every threshold voltage that a
 # timing ECO may bring in
@@ -43,10 +45,10 @@ prepare_views() {
         netlist=$views_dir/${level}_6_final.v
       fi
       eval "VIEW_${level}_DEF=$folder/6_final.def VIEW_${level}_V=$netlist"
-      # a partition's sign-off extraction is preferred: the flow's own leaves four scan output
-      # nets open in the partitions
+      # the sign-off run's extraction of a level is preferred, so that flat figures rest on the
+      # parasitics that sign-off timed; the flow's own stand in where no run has been made
       extracted=$SIGNOFF_ROOT/$level/parasitics
-      if [ $level != $TOP ] && [ -f $extracted/SS.spef ] && [ -f $extracted/FF.spef ]; then
+      if [ -f $extracted/SS.spef ] && [ -f $extracted/FF.spef ]; then
         eval "VIEW_${level}_SPEF_SLOW=$extracted/SS.spef VIEW_${level}_SPEF_FAST=$extracted/FF.spef"
       else
         eval "VIEW_${level}_SPEF_SLOW=$folder/6_final_slow.spef VIEW_${level}_SPEF_FAST=$folder/6_final_fast.spef"

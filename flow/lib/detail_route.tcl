@@ -69,8 +69,7 @@ save_stage 5_2_route
 # timing on extracted wires
 # the extraction drops the router's patches, so it comes after the database is written, and the
 # timer sees its result only through the SPEF
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_wires
 write_spef $build/5_2_route.spef
 read_spef $build/5_2_route.spef
 report_stage 5_2_route

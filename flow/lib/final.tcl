@@ -10,11 +10,3 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 remove_scan_outputs
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $build/6_final_equiv.v
-
-# parasitics
-# the platform's rules hold one model, so every corner gets the same extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach corner $::env(CORNERS) {
-  write_spef $build/6_final_$corner.spef
-}

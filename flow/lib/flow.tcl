@@ -68,6 +68,25 @@ proc save_stage {name} {
   puts "$name: saved after [expr {[clock seconds] - $::started}] s"
 }
 
+# wire extraction
+# the technology LEF gives the cut layers no resistance, and the extraction then drops a via that
+# lands on a cell pin, which leaves that load unjoined to its net in the SPEF. The cuts get the
+# platform's via resistances (kilohms in its RC settings) before each extraction.
+proc extract_wires {} {
+  set tech [ord::get_db_tech]
+  set settings [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set vias [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} [read $settings]]
+  close $settings
+  if {![llength $vias]} {
+    error "the platform's RC settings give no via resistance"
+  }
+  foreach {line via kilohms} $vias {
+    [$tech findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+
 # tool hooks, named by the make include
 proc run_hook {name} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
