@@ -210,8 +210,9 @@ proc delay_to {root target arrivals_script} {
 # the window is 180 to 195 ps. The branches are evened out to the latest of them, with delay cells
 # ahead of the others and then the size of each branch buffer. All of them are then brought to the
 # middle of the window with delay cells at the hub, while each comes closer, and the sizes of the
-# trunk and the hub, which move them in steps of a few ps.
-set partition_target 187.0
+# trunk and the hub, which move them in steps of a few ps. The routed branch, timed flat, came out
+# 25 ps under the estimate on the M5 wire values (162 ps for a 187 ps aim), so the aim is 212 ps.
+set partition_target 212.0
 set buffer_sizes {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 estimate_parasitics -placement
 set latest [tcl::mathfunc::max {*}[lmap branch $branches {branch_arrival $branch}]]

@@ -168,10 +168,11 @@ foreach entry $sram_buffers {
 # insertion
 # the tree builder takes no target, and its depth follows the placement: one level fewer put the
 # flops 24 ps under the budget. A buffer ahead of the tree, sized to come closest, centres the
-# window of every flop and sram on about 278 ps, because routing takes 6 to 10 ps off the
-# estimate. A second buffer is kept only if it brings the window closer. Both threshold voltages
-# give finer steps
-set insertion_target 278.0
+# window of every flop and sram on about 288 ps, because the routed tree, timed flat from the top
+# pin with the slew that the top's branch gives, came out 18 ps under the estimate (260 ps in the
+# middle for a 278 ps aim). A second buffer is kept only if it brings the window closer. Both
+# threshold voltages give finer steps
+set insertion_target 288.0
 set delay_sizes {}
 foreach vt {L R} {
   foreach drive {2 3 4 4f 5 6f 8 10 12 12f} {

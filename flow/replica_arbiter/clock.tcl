@@ -16,8 +16,9 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
 # the budget is 250 to 290 ps from the clock pin to every flop, 40 ps apart. The tree builder takes
 # no target, and its LVT tree landed between 245 and 270 ps as the netlist changed (RVT: 320), so
 # buffers ahead of the root, each sized to come closest, bring the mean arrival at the flops to
-# about 268 ps
-set insertion_target 268.0
+# about 288 ps. The routed tree, timed flat from the top pin, came out 18 ps under that estimate
+# (250 ps for a 268 ps aim), which puts the flops near the middle of the window.
+set insertion_target 288.0
 set delay_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 set clock_pins [get_pins -of_objects [get_cells -filter "is_sequential == 1"] -filter "is_clock == 1"]
