@@ -99,9 +99,30 @@ else
 fi
 judge channels $? "$placed"
 
-# drop split from the sign-off reports
-tclsh scripts/checks/ir_split.tcl $(for level in $TOP $PARTITIONS; do echo $SIGNOFF_ROOT/$level/report.json; done) \
-  > "$work/logs/ir_split.log" 2>&1
+# top grid drop with the partitions' current spread over their supply pins, one session a rail
+: > "$work/logs/top_grid_ir.log"
+partition_power=$(for level in $PARTITIONS; do
+  python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+    $SIGNOFF_ROOT/$level/report.json 2>> "$work/logs/top_grid_ir.log" | sed "s/^/$level=/"
+done)
+for net in VDD VSS; do
+  CHECK_LEFS="$TECH_LEF $CELL_LEFS" CHECK_DEF=$(view $TOP DEF) CHECK_NET=$net CHECK_VOLTS=$SUPPLY_VOLTS \
+    CHECK_PARTITION_LEFS="$(for level in $PARTITIONS; do echo $BUILD_ROOT/$level/abstract/$level.lef; done)" \
+    CHECK_SOURCES=signoff/$TOP.bumps.toml CHECK_POWER=$SIGNOFF_ROOT/$TOP/power/instances.tsv \
+    CHECK_PARTITION_MW="$partition_power" CHECK_SHARE=1.8 CHECK_WORK=$work/top_grid_ir \
+    $LAYOUT -log "$work/logs/top_grid_ir_$net.log" scripts/checks/top_grid_ir.tcl > /dev/null 2>&1 &
+done
+status=0
+for job in $(jobs -p); do
+  wait $job || status=$(worst $status $?)
+done
+grep -hE '^(PASS|FAIL|data:|drop:)' "$work/logs/top_grid_ir_VDD.log" "$work/logs/top_grid_ir_VSS.log" \
+  >> "$work/logs/top_grid_ir.log"
+judge top_grid_ir $status "$placed"
+
+# drop split: partitions from their sign-off reports, the top from the analysis above
+tclsh scripts/checks/ir_split.tcl -top_drops "$work/logs/top_grid_ir.log" \
+  $(for level in $TOP $PARTITIONS; do echo $SIGNOFF_ROOT/$level/report.json; done) > "$work/logs/ir_split.log" 2>&1
 judge ir_split $?
 
 # endpoints that fail setup at 1.25 ns, per partition

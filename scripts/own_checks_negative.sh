@@ -36,6 +36,7 @@ run_case clock_insertion_late "$work/clock_insertion_late"
 run_case slvt_share_swapped "$work/slvt_share_swapped"
 run_case utilization_thinned "$work/utilization_thinned"
 run_case channels_wide "$work/channels_wide"
+run_case top_grid_ir_one_bump "$work/top_grid_ir_one_bump"
 run_case ir_split_reports "$work/ir_split_reports"
 run_case eco_endpoints_slow "$work/eco_endpoints_slow"
 

@@ -1,4 +1,5 @@
-include = "signoff/bier_replicator.limits.toml"
+# the bumps' feed points are generated from the routed top by scripts/bump_sources.py
+include = ["signoff/bier_replicator.limits.toml", "signoff/bier_replicator.bumps.toml"]
 design = "designs/bier_replicator.json"
 patience = 3
 

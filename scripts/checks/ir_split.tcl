@@ -10,8 +10,15 @@ set top_share 1.8
 set partition_share 0.7
 set total_limit 2.5
 
+# sign-off draws a partition's whole current at the middle of each of its supply-pin shapes, so
+# the top's figure can come instead from the top grid analysis with that current spread
+set stand_in ""
+if {[lindex $argv 0] eq "-top_drops"} {
+  set stand_in [lindex $argv 1]
+  set argv [lrange $argv 2 end]
+}
 if {[llength $argv] < 2} {
-  cannot_run "usage: ir_split.tcl TOP_REPORT PARTITION_REPORT..."
+  cannot_run "usage: ir_split.tcl \[-top_drops FILE\] TOP_REPORT PARTITION_REPORT..."
 }
 
 # drop of each rail of one level, from the items drop/NET of the ir check in its sign-off report
@@ -59,6 +66,21 @@ proc report {item passed text} {
 }
 
 lassign [level_drops [lindex $argv 0]] top top_drops
+if {$stand_in ne ""} {
+  if {![file readable $stand_in]} {
+    cannot_run "cannot read $stand_in"
+  }
+  set channel [open $stand_in]
+  set text [read $channel]
+  close $channel
+  dict for {net drop} $top_drops {
+    if {![regexp -line "^drop: $net (\\S+)\$" $text -> figure] || ![string is double -strict $figure]} {
+      cannot_run "$stand_in gives no drop of $net"
+    }
+    puts [format "data: %s %s %.3f%% in sign-off, %.3f%% with the partitions' current spread" $top $net $drop $figure]
+    dict set top_drops $net $figure
+  }
+}
 dict for {net drop} $top_drops {
   report "$top $net" [expr {$drop <= $top_share}] [format "%.3f%% top grid (share %.1f%%)" $drop $top_share]
 }
