@@ -241,7 +241,8 @@ ci-flow:
 	$(MAKE) LEVEL=fwd_engine def
 
 # every level to its stream and sign-off, partitions first, then the project's own checks
-# a failed step is counted and the rest still run
+# a failed step is counted and the rest still run. Sign-off and the own checks read the constraints
+# as they stand, without the layout flow's free scan enable.
 # SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv
 SIGNOFF_LEVELS = fwd_engine replica_arbiter bier_replicator
 SIGNOFF_ARGS ?=
@@ -254,9 +255,9 @@ signoff:
 	  || failed="$$failed final:bier_replicator"; \
 	$(MAKE) bump_sources || failed="$$failed bump_sources"; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff:$$level"; \
+	  env -u SCAN_EN_FREE signoff run signoff/$$level.toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff:$$level"; \
 	done; \
-	scripts/own_checks.sh || failed="$$failed own_checks"; \
+	env -u SCAN_EN_FREE scripts/own_checks.sh || failed="$$failed own_checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 # the top's supply feed points for sign-off, from its routed grid
