@@ -87,7 +87,9 @@ define stamp
   if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
-FLOW_LIB = flow/lib/flow.tcl $(LEVEL_DIR)/setup.tcl $(SDC_FILE) $(SDC_SHIFT_FILE)
+# every stage times the design, so at the top it also follows the partitions' timing views
+FLOW_LIB = flow/lib/flow.tcl $(LEVEL_DIR)/setup.tcl $(SDC_FILE) $(SDC_SHIFT_FILE) $(BLOCK_LIB_FILES) \
+  $(BLOCK_FAST_LIB_FILES)
 
 .PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route fill final gds views
 .PHONY: def checks equiv abstract ci ci-flow signoff bump_sources clean
