@@ -615,7 +615,9 @@ mesh over everything, with M7 straps down to the partition pins and the top
 logic. M8 and M9 need their resistance and capacitance set for extraction, and
 the M6 to M7 and M8 to M9 vias need a cut pitch. The feed points for analysis
 are the chip's bumps, modeled as 16 um pads on M9 with each rail's bumps on a
-50 um pitch.
+50 um pitch. The VDD bumps start half a pitch from the die's lower left corner
+and the VSS bumps a whole pitch from it, so the two rails are interleaved. A pad
+feeds its rail's grid at each crossing of that rail's M9 and M8 straps under it.
 
 Static IR drop is at most 2.5% per rail in all. The drops of the two levels add,
 so the limit is shared as 1.8% for the top grid and 0.7% inside a partition.

@@ -34,4 +34,11 @@ arbiter placement         0d211d8    replica_arbiter  placement +338.9  0       
 top placement             3c1b1da    bier_replicator  placement +91.7   0         +2.6       -     -         -
 arbiter sign-off 1        0d211d8    replica_arbiter  sign-off  +333.2  0         +13.7      -     0         8,194      signoff_first_pass.rst
 top sign-off 1            3c1b1da    bier_replicator  sign-off  +128.7  0         +16.1      -     0         2,574      signoff_first_pass.rst
+engine sign-off 3         0e396d5    fwd_engine       sign-off  +184.0  0         +13.0      -     0         6,511      signoff_second_pass.rst
+engine routed             579f5b2    fwd_engine       route     +171.6  0         +17.0      0     0         6,511      signoff_second_pass.rst
+arbiter routed            579f5b2    replica_arbiter  route     +317.6  0         +15.1      0     0         -          signoff_second_pass.rst
+top routed                579f5b2    bier_replicator  route     +138.9  0         +15.3      0     0         -          signoff_second_pass.rst
+engine sign-off 4         579f5b2    fwd_engine       sign-off  +191.3  0         +13.0      -     0         6,511      signoff_second_pass.rst
+arbiter sign-off 2        579f5b2    replica_arbiter  sign-off  +326.5  0         +13.0      -     0         8,211      signoff_second_pass.rst
+top sign-off 2            579f5b2    bier_replicator  sign-off  +152.8  0         +15.2      -     0         2,584      signoff_second_pass.rst
 ========================= ========== ================ ========= ======= ========= ========== ===== ========= ==========================

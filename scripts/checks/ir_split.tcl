@@ -39,7 +39,7 @@ proc level_drops {file} {
     cannot_run "$file has no ir section, so its run left the drop out"
   }
   set ir [dict get $report checks ir]
-  if {![dict exists $ir status] || [dict get $ir status] ni {pass fail}} {
+  if {![dict exists $ir status] || [dict get $ir status] ni {pass fail open}} {
     cannot_run "the ir check of $file did not judge the drop ([expr {[dict exists $ir status] ? [dict get $ir status] : "no status"}])"
   }
   set drops {}
