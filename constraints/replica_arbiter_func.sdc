@@ -1,8 +1,12 @@
+# the 1.25 ns revision sets CORE_PERIOD
 set period 1300
+if {[info exists ::env(CORE_PERIOD)]} {
+  set period $::env(CORE_PERIOD)
+}
 
 # clock
 create_clock -name core_clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 39 [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # on-chip variation
