@@ -133,7 +133,7 @@ $(eval $(call layout_stage,2_2_scan_swap,flow/lib/scan_swap.tcl $(BUILD)/2_1_flo
 $(eval $(call layout_stage,3_1_global_place,flow/lib/global_place.tcl $(BUILD)/2_2_scan_swap.odb $(PRE_GLOBAL_PLACE_TCL)))
 $(eval $(call layout_stage,3_2_scan_stitch,flow/lib/scan_stitch.tcl $(BUILD)/3_1_global_place.odb))
 $(eval $(call layout_stage,3_3_place,flow/lib/place.tcl $(BUILD)/3_2_scan_stitch.odb $(POST_PLACE_TCL)))
-$(eval $(call layout_stage,4_cts,flow/lib/clock_tree.tcl $(BUILD)/3_3_place.odb $(LEVEL_DIR)/clock.tcl $(PRE_CTS_TCL) $(POST_CTS_TCL)))
+$(eval $(call layout_stage,4_cts,flow/lib/clock_tree.tcl flow/lib/scan_order.tcl $(BUILD)/3_3_place.odb $(LEVEL_DIR)/clock.tcl $(PRE_CTS_TCL) $(POST_CTS_TCL)))
 $(eval $(call layout_stage,5_1_global_route,flow/lib/global_route.tcl $(BUILD)/4_cts.odb $(FAST_LIB_FILES) $(BLOCK_FAST_LIB_FILES) $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)))
 $(eval $(call layout_stage,5_2_route,flow/lib/detail_route.tcl $(BUILD)/5_1_global_route.odb $(POST_DETAIL_ROUTE_TCL)))
 $(eval $(call layout_stage,5_3_fill,flow/lib/fill.tcl $(BUILD)/5_2_route.odb))

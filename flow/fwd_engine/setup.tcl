@@ -26,10 +26,11 @@ set layer_adjustment 0.25
 set_wire_rc -clock -layer M5
 
 # repair after global routing
-# the base keeps 50 ps of setup in hand at 1.30 ns, which the rounds at 1.25 ns spend, and hold
-# keeps 15 ps for the flat timing at the top, which read hold inside a block some 5 ps worse
+# the base keeps 50 ps of setup in hand at 1.30 ns, which the rounds at 1.25 ns spend. The hold
+# margin is derived in the specification, section Timing budgets.
 set setup_margin 50
-set hold_margin 15
+set hold_margin 4
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # slew and load limits keep 15% in hand for what routing adds to the global routes
 set slew_margin 15

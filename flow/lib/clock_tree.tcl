@@ -10,7 +10,13 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 15
+source [file dirname [info script]]/scan_order.tcl
+reorder_scan_chains
+estimate_parasitics -placement
+
+allow_hold_cells
+repair_timing -setup -hold -hold_margin $hold_margin
+bar_hold_cells
 detailed_placement
 check_placement
 global_connect

@@ -87,6 +87,17 @@ proc extract_wires {} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 
+# hold cells
+# the platform's bar on every *xp* cell also bars the library's hold delay cells, so hold repair
+# lifts it for them alone and sets it again for the steps after
+proc allow_hold_cells {} {
+  unset_dont_use $::hold_cells
+}
+
+proc bar_hold_cells {} {
+  set_dont_use $::hold_cells
+}
+
 # tool hooks, named by the make include
 proc run_hook {name} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -106,17 +117,30 @@ proc report_stage {name} {
   report_design_area
 }
 
-# the scan outputs, which the RTL ties low, and their buffers leave the netlist for the equivalence check
+# the scan outputs, which the RTL ties low, and the buffers that drive only them leave the netlist
+# for the equivalence check
 proc remove_scan_outputs {} {
   set block [ord::get_db_block]
   foreach bterm [$block getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      set net [$bterm getNet]
-      odb::dbBTerm_destroy $bterm
-      foreach iterm [$net getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
+    if {![string match scan_out* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    odb::dbBTerm_destroy $bterm
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set inst [[lindex [$net getITerms] 0] getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        break
       }
+      set input NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
+      set net $input
     }
   }
 }

@@ -29,7 +29,7 @@ foreach bterm [$block getBTerms] {
       lappend masters [[[$iterm getInst] getMaster] getName]
     }
   }
-  if {![llength [lsearch -all -inline -regexp -not $masters {^(BUF|INV)}]] ||
+  if {![llength [lsearch -all -inline -regexp -not $masters {^(BUF|INV|HB)}]] ||
       [llength [lsearch -all -inline -glob $masters TIE*]]} {
     continue
   }
@@ -50,7 +50,9 @@ foreach bterm [$block getBTerms] {
 # the repair's default share of the cells.
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
+allow_hold_cells
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 60
+bar_hold_cells
 detailed_placement
 global_route -end_incremental
 check_placement
