@@ -39,6 +39,10 @@ set outputs [get_ports {scan_out* ctx_free cfg_done rep_valid* rep_data*}]
 
 # partition ports are registered on both sides of the top wiring
 set_input_delay {*}$outside -max [expr {0.30 * $period}] $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
+
+# a data input comes from a register of the top or of another partition through that side's port
+# buffer, so it arrives no sooner than the 19 ps derived in the specification, section Timing budgets
+set_input_delay {*}$outside -min 19 [get_ports {in_valid in_cfg in_data* rep_credit*}]
 set_output_delay {*}$outside -max [expr {0.30 * $period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs
