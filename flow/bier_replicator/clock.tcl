@@ -210,15 +210,32 @@ proc delay_to {root target arrivals_script} {
 # the window is 180 to 195 ps. The branches are evened out to the latest of them, with delay cells
 # ahead of the others and then the size of each branch buffer. All of them are then brought to the
 # middle of the window with delay cells at the hub, while each comes closer, and the sizes of the
-# trunk and the hub, which move them in steps of a few ps. The routed branch, timed flat, came out
-# 25 ps under the estimate on the M5 wire values (162 ps for a 187 ps aim), so the aim is 212 ps.
-set partition_target 212.0
+# trunk and the hub, which move them in steps of a few ps.
+# Routed and extracted, the branches came out earlier than these estimates on the M5 wire values,
+# the engines' by 33 ps and the arbiter's by 24 ps, so the arbiter's branch is aimed 9 ps ahead of
+# the engines'. With that aim the routed pins came out 9.7 ps apart and their mean 25.5 ps under
+# the estimate, so the mean of the pins is aimed at 211 ps, for a routed 185.5 ps.
+set partition_target 211.0
+set routed_offsets {u_arbiter 9.0}
 set buffer_sizes {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+proc branch_offset {branch} {
+  set offset 0.0
+  foreach iterm [[output_net $branch] getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && [dict exists $::routed_offsets $name]} {
+      set offset [expr {max($offset, [dict get $::routed_offsets $name])}]
+    }
+  }
+  return $offset
+}
+
 estimate_parasitics -placement
-set latest [tcl::mathfunc::max {*}[lmap branch $branches {branch_arrival $branch}]]
+set latest [tcl::mathfunc::max {*}[lmap branch $branches {expr {[branch_arrival $branch] + [branch_offset $branch]}}]]
 foreach branch $branches {
-  delay_to $branch $latest [list branch_arrivals $branch]
-  size_to $branch $buffer_sizes $latest [list branch_arrivals $branch]
+  set target [expr {$latest - [branch_offset $branch]}]
+  delay_to $branch $target [list branch_arrivals $branch]
+  size_to $branch $buffer_sizes $target [list branch_arrivals $branch]
 }
 delay_to $hub $partition_target partition_arrivals
 set best ""
