@@ -1,11 +1,11 @@
 Design Review
 =============
 
-The architecture was reviewed before design work by engineers who had no part
-in writing it. They worked concrete cases through it step by step and reported
-only faults that they could show with a failing case. Findings R10 to R12 came
-from a second reading of the architecture against the requirements, and R13
-from the testbench's fairness run after the R10 fix. Every finding below was
+The architecture was reviewed before design work. Concrete cases were worked
+through it step by step, and only faults that could be shown with a failing
+case were reported. Findings R10 to R12 came from a second reading of the
+architecture against the requirements, and R13 from the testbench's fairness
+run after the R10 fix. Every finding below was
 fixed, and the fixes are part of the Specification. Where a row says that a
 test failed before its fix, the test was run on the RTL as it stood before the
 change.

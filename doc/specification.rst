@@ -388,7 +388,12 @@ Scan and clock gating
 
 All flip-flops are scan flip-flops. Each level has ``SCAN_CHAINS`` (4) chains
 of its own, stitched by location after placement, and the top ports carry all
-24 (map in the Interface, section Scan). In the RTL each level ties its own
+24 (map in the Interface, section Scan). Once the clock tree is built, each
+chain keeps its flip-flops but takes them leaf by leaf, in the order in which
+the first stitch reached each leaf, and within a leaf from the latest-clocked
+flip-flop to the earliest. A link inside a leaf then launches no earlier than
+it captures and needs no hold cell, and only the links between leaves are
+padded. In the RTL each level ties its own
 ``scan_out`` to zero and leaves ``scan_in`` unread, and the top wires the
 partition scan ports through to its ports.
 
@@ -474,6 +479,44 @@ logic and up to 120 um of wire to the farthest bank) and the S5 fan-out of the
 merge selects to the 1,024 mask bits of the four returns. The loop cannot be
 pipelined further, because a context's picks must recur within seven cycles,
 bank read included.
+
+Hold
+~~~~
+
+Hold is closed at FF with the 10 ps hold uncertainty and a repair margin of
+4 ps. Timing a partition inside the top cost its hold nothing on the base of
+commit 579f5b2: flat hold and each partition's own sign-off hold read +13.0
+ps alike. The routed repair's own estimate came out 2 ps above sign-off's
+extraction there (15 ps aimed, 13.0 ps signed off), and the margin is twice
+that difference.
+
+A partition's data input (``in_valid``, ``in_cfg``, ``in_data`` and
+``rep_credit`` of the engine, the ``eng*_rep_valid`` and ``eng*_rep_data*``
+inputs of the arbiter) is driven by a register of the top or of another
+partition through the inverter or buffer at that side's port, so it cannot
+change right at the clock edge. Its minimum input delay, from the mean clock
+arrival of the capturing partition at FF, is derived from that driver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - FF
+   * - Clock to ``QN`` of the fastest scan flip-flop (``SDFHx1``, LVT, lightest load)
+     - +26.8 ps
+   * - Fastest port inverter (``INVx2``, LVT)
+     - +3.8 ps
+   * - Lead of the driving register's clock over the capturing partition's
+       mean arrival (measured flat on the routed base)
+     - -11.3 ps
+   * - Minimum input delay
+     - 19 ps
+
+The reset, ``scan_en``, ``scan_in`` and the arbiter's ``lane*_credit`` inputs,
+which come from the top's pins through a buffer alone, keep a minimum input
+delay of 0. Flat hold at FF in both modes holds the derivation: the earliest
+data input measured there arrived 50.1 ps after the mean at the arbiter and
+65.9 ps at the engines.
 
 Clock tree
 ----------
@@ -640,7 +683,8 @@ Cell mix
 --------
 
 SLVT cells may be at most 35% of the cells at each level, and LVT is
-unrestricted. The base is closed with SLVT up to about 25%, which leaves 10
+unrestricted. Hold repair may use the library's hold delay cells (``HB1xp67``
+to ``HB4xp67``), which no other step may use. The base is closed with SLVT up to about 25%, which leaves 10
 points for the ECO rounds. One round can raise the share by 4 points at most,
 so the reserve covers two full rounds of SLVT swaps and part of a third.
 
