@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # reads the routed stage 6_final of every level; OWN_CHECKS_STAGE (or OWN_CHECKS_STAGE_LEVEL for one
-# level) names an earlier stage, whose views are then written from its database with estimated parasitics
+# level) names an earlier stage, whose views are then written from its database with estimated parasitics.
+# Each check is followed by the cases of tests/cases that need the same views. The cases that need no
+# routed level (four-state, SLVT share, utilization, drop split, floorplan) run in CI.
 set -u
 cd "$(dirname "$0")/.."
 . scripts/own_checks_settings.sh
@@ -38,6 +40,22 @@ judge() {
   grep -E '^(PASS|FAIL|data:|unknown:)' "$log" | sed 's/^/    /'
 }
 
+# a case passes when its check fails on the broken input that the case writes
+reject() {
+  name=$1
+  log=$work/logs/case_$name.log
+  status=0
+  tests/cases/$name.sh "$work/cases/$name" > "$log" 2>&1 || status=$?
+  if [ "$status" -eq 0 ]; then
+    echo "PASS case $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL case $name (exit $status), see $log"
+    failed=$((failed + 1))
+  fi
+  grep -E '^broken:' "$log" | sed 's/^/    /'
+}
+
 worst() {
   if [ "$1" -gt "$2" ]; then echo "$1"; else echo "$2"; fi
 }
@@ -47,6 +65,8 @@ python3 scripts/scan_shift/scan_shift.py --top $TOP --chains 24 --netlist "$(vie
   --netlist "$(view fwd_engine V)" --netlist "$(view replica_arbiter V)" $(liberty_arguments) \
   --work "$work/scan_shift" --threads $THREADS > "$work/logs/scan_shift.log" 2>&1
 judge scan_shift $? "$placed"
+reject scan_shift_swapped
+reject scan_shift_gated
 
 # control outputs from an all-unknown start
 tools/four_state.sh rtl "$work/four_state" > "$work/logs/four_state.log" 2>&1
@@ -66,12 +86,14 @@ for mode in func shift; do
 done
 grep -E '^data:' "$work/logs/flat_timing_func_SS.log" >> "$work/logs/flat_timing.log"
 judge flat_timing $status "$estimated"
+reject flat_timing_mismatch
 
 # clock insertion and skew, flat at SS
 flat_settings SS
 CHECK_SDC=constraints/${TOP}_func.sdc $LAYOUT -log "$work/logs/clock_insertion.log" \
   scripts/checks/clock_insertion.tcl > /dev/null 2>&1
 judge clock_insertion $? "$estimated"
+reject clock_insertion_late
 
 # SLVT share per level and overall
 python3 scripts/checks/slvt_share.py --top $TOP "$(view $TOP V)" "$(view fwd_engine V)" "$(view replica_arbiter V)" \
@@ -98,6 +120,7 @@ else
     scripts/checks/channels.tcl > /dev/null 2>&1
 fi
 judge channels $? "$placed"
+reject channels_wide
 
 # top grid drop with the partitions' current spread over their supply pins, one session a rail
 : > "$work/logs/top_grid_ir.log"
@@ -119,6 +142,7 @@ done
 grep -hE '^(PASS|FAIL|data:|drop:)' "$work/logs/top_grid_ir_VDD.log" "$work/logs/top_grid_ir_VSS.log" \
   >> "$work/logs/top_grid_ir.log"
 judge top_grid_ir $status "$placed"
+reject top_grid_ir_one_bump
 
 # drop split: partitions from their sign-off reports, the top from the analysis above
 tclsh scripts/checks/ir_split.tcl -top_drops "$work/logs/top_grid_ir.log" \
@@ -136,6 +160,7 @@ for level in $PARTITIONS; do
   grep -E '^(PASS|FAIL|data:)' "$work/logs/eco_endpoints_$level.log" >> "$work/logs/eco_endpoints.log"
 done
 judge eco_endpoints $status "$estimated"
+reject eco_endpoints_slow
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

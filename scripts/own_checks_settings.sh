@@ -1,4 +1,4 @@
-# sourced by scripts/own_checks.sh, scripts/own_checks_negative.sh and the cases they run
+# sourced by scripts/own_checks.sh and by the cases of tests/cases
 
 TOP=bier_replicator
 PARTITIONS="fwd_engine replica_arbiter"
