@@ -237,7 +237,7 @@ ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
 ci-flow:
-	$(MAKE) LEVEL=fwd_engine place
+	$(MAKE) LEVEL=fwd_engine SYNTH_THREADS=$(THREADS) place
 	$(MAKE) LEVEL=fwd_engine checks
 	$(MAKE) LEVEL=fwd_engine equiv
 	$(MAKE) LEVEL=fwd_engine def

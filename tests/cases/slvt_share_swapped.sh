@@ -1,7 +1,8 @@
 #!/bin/sh
 # usage: tests/cases/slvt_share_swapped.sh WORK
-# counts the SLVT share of the views that scripts/own_checks_settings.sh prepared, with every RVT
-# cell of the engine swapped to its SLVT twin, and passes only if the share fails
+# counts the SLVT share of the netlists named by VIEW_<level>_V, as scripts/own_checks_settings.sh
+# prepares them or CI sets them, with every RVT cell of the engine swapped to its SLVT twin, and
+# passes only if the share fails
 set -eu
 if [ $# -ne 1 ]; then
   echo "usage: $0 WORK" >&2
