@@ -149,6 +149,18 @@ tclsh scripts/checks/ir_split.tcl -top_drops "$work/logs/top_grid_ir.log" \
   $(for level in $TOP $PARTITIONS; do echo $SIGNOFF_ROOT/$level/report.json; done) > "$work/logs/ir_split.log" 2>&1
 judge ir_split $?
 
+# hold-repair cells of each routed level, at most 10% of its placed cells
+status=0
+: > "$work/logs/hold_cells.log"
+for level in $TOP $PARTITIONS; do
+  CHECK_DB=$BUILD_ROOT/$level/$(level_stage $level).odb CHECK_LEVEL=$level CHECK_LIMIT_PCT=10 \
+    $LAYOUT -log "$work/logs/hold_cells_$level.log" scripts/checks/hold_cells.tcl > /dev/null 2>&1
+  status=$(worst $status $?)
+  grep -E '^(PASS|FAIL|data:)' "$work/logs/hold_cells_$level.log" >> "$work/logs/hold_cells.log"
+done
+judge hold_cells $status
+reject hold_cells_padded
+
 # endpoints that fail setup at 1.25 ns, per partition
 status=0
 : > "$work/logs/eco_endpoints.log"
