@@ -41,4 +41,8 @@ top routed                579f5b2    bier_replicator  route     +138.9  0       
 engine sign-off 4         579f5b2    fwd_engine       sign-off  +191.3  0         +13.0      -     0         6,511      signoff_second_pass.rst
 arbiter sign-off 2        579f5b2    replica_arbiter  sign-off  +326.5  0         +13.0      -     0         8,211      signoff_second_pass.rst
 top sign-off 2            579f5b2    bier_replicator  sign-off  +152.8  0         +15.2      -     0         2,584      signoff_second_pass.rst
+engine routed             10cad7b    fwd_engine       route     +185.4  0         +13.7      0     0         -          hold_and_clock_closure.rst
+arbiter routed            10cad7b    replica_arbiter  route     +310.2  0         +6.7       0     0         -          hold_and_clock_closure.rst
+top, pin aim 218 ps      136aea9    bier_replicator  route     +86.0   0         +9.9       0     0         -          hold_and_clock_closure.rst
+top routed                10cad7b    bier_replicator  route     +79.4   0         +8.8       0     0         -          hold_and_clock_closure.rst
 ========================= ========== ================ ========= ======= ========= ========== ===== ========= ==========================
