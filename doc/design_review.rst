@@ -161,8 +161,11 @@ change.
        now rotate on a pointer of their own, because the shared pointer could
        return to the same engine at every lane 0 credit (found by reading the
        RTL, not by a failing run).
-     - ``+test=fairness`` (four directed readback cases, which passed before
-       and after the change). No assertion yet covers the readback rotation.
+     - ``+test=fairness``: four directed readback cases, which passed before
+       and after the change, and a fifth with unequal readback counts per
+       engine that expects the exact lane 0 order. In these cases the
+       testbench fails any readback that takes lane 0 while an engine between
+       it and the engine served last still has a readback waiting.
    * - R13
      - With one lane open per cycle, an engine's slot 0 buffer always ranked
        ahead of its slot 1, and the engine refilled slot 0 whenever it had
