@@ -68,6 +68,12 @@ judge scan_shift $? "$placed"
 reject scan_shift_swapped
 reject scan_shift_gated
 
+# the engine's surviving mutant, a reset value of the round-robin pointer, cannot be seen at the
+# context store's outputs
+scripts/proofs/context_store_reset.sh "$work/context_store_reset" > "$work/logs/context_store_reset.log" 2>&1
+judge context_store_reset $?
+reject context_store_reset_busy
+
 # control outputs from an all-unknown start
 tools/four_state.sh rtl "$work/four_state" > "$work/logs/four_state.log" 2>&1
 judge four_state $?
