@@ -1,0 +1,70 @@
+import argparse
+import json
+import sys
+
+LIMIT = 4.0
+KINDS = ('cells_added', 'cells_removed', 'cells_resized', 'cells_moved')
+
+
+class ReportError(Exception):
+    pass
+
+
+def read_report(path):
+    try:
+        with open(path) as stream:
+            return json.load(stream)
+    except (OSError, ValueError) as error:
+        raise ReportError(f'cannot read {path}: {error}')
+
+
+def whole(value, what):
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or value < 0 or value != int(value):
+        raise ReportError(f'{what} is {value!r}, not a count')
+    return int(value)
+
+
+# the round's changes from sign-off's frozen check, the instance count from the base's own run
+def changes(report, path):
+    frozen = report.get('checks', {}).get('frozen')
+    if not isinstance(frozen, dict):
+        raise ReportError(f'{path} holds no frozen check')
+    if frozen.get('status') not in ('pass', 'fail'):
+        raise ReportError(f'the frozen check of {path} ended as {frozen.get("status")!r}')
+    figures = frozen.get('figures', {})
+    counts = {}
+    for kind in KINDS:
+        if not isinstance(figures.get(kind), dict) or 'value' not in figures[kind]:
+            raise ReportError(f'the frozen check of {path} gives no {kind}')
+        counts[kind] = whole(figures[kind]['value'], f'{kind} of {path}')
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--level', required=True)
+    parser.add_argument('--revision', required=True, help="report.json of the revision's sign-off run")
+    parser.add_argument('--base', required=True, help="report.json of the base's sign-off run")
+    args = parser.parse_args()
+    try:
+        counts = changes(read_report(args.revision), args.revision)
+        base = read_report(args.base)
+        cells = whole(base.get('figures', {}).get('placed_cells'), f'placed_cells of {args.base}')
+        if cells == 0:
+            raise ReportError(f'{args.base} counts no placed cells')
+    except ReportError as error:
+        print(f'FAIL eco_share cannot run: {error}')
+        return 2
+
+    total = sum(counts.values())
+    share = 100.0 * total / cells
+    passed = share <= LIMIT
+    print('data: ' + ', '.join(f'{counts[kind]} {kind[6:]}' for kind in KINDS) +
+          f' in {args.revision}; {cells} placed cells in {args.base}')
+    print(f'{"PASS" if passed else "FAIL"} {args.level:16s} {total} cells changed of {cells}, '
+          f'{share:.2f}% (limit {LIMIT:.0f}%, {int(LIMIT * cells / 100)} cells)')
+    return 0 if passed else 1
+
+
+if __name__ == '__main__':
+    sys.exit(main())
