@@ -42,6 +42,15 @@ worst() {
   if [ "$1" -gt "$2" ]; then echo "$1"; else echo "$2"; fi
 }
 
+# checks named in OWN_CHECKS_SKIP are left out and listed, such as the base's own ones on a revision
+skipped=0
+skip() {
+  case " ${OWN_CHECKS_SKIP:-} " in
+    *" $1 "*) echo "SKIP $1 (OWN_CHECKS_SKIP)"; skipped=$((skipped + 1)); return 0 ;;
+  esac
+  return 1
+}
+
 # scan shift through the 24 chains of the top and its partitions
 python3 scripts/scan_shift/scan_shift.py --top $TOP --chains 24 --netlist "$(view $TOP V)" \
   --netlist "$(view fwd_engine V)" --netlist "$(view replica_arbiter V)" $(liberty_arguments) \
@@ -79,15 +88,17 @@ python3 scripts/checks/slvt_share.py --top $TOP "$(view $TOP V)" "$(view fwd_eng
 judge slvt_share $? "$placed"
 
 # starting utilization, after the scan swap
-status=0
-: > "$work/logs/utilization.log"
-for level in $PARTITIONS; do
-  CHECK_LEVEL=$level CHECK_DB=$BUILD_ROOT/$level/2_2_scan_swap.odb CHECK_SETUP=flow/$level/setup.tcl \
-    $LAYOUT -log "$work/logs/utilization_$level.log" scripts/checks/utilization.tcl > /dev/null 2>&1
-  status=$(worst $status $?)
-  grep -E '^(PASS|FAIL|data:)' "$work/logs/utilization_$level.log" >> "$work/logs/utilization.log"
-done
-judge utilization $status
+if ! skip utilization; then
+  status=0
+  : > "$work/logs/utilization.log"
+  for level in $PARTITIONS; do
+    CHECK_LEVEL=$level CHECK_DB=$BUILD_ROOT/$level/2_2_scan_swap.odb CHECK_SETUP=flow/$level/setup.tcl \
+      $LAYOUT -log "$work/logs/utilization_$level.log" scripts/checks/utilization.tcl > /dev/null 2>&1
+    status=$(worst $status $?)
+    grep -E '^(PASS|FAIL|data:)' "$work/logs/utilization_$level.log" >> "$work/logs/utilization.log"
+  done
+  judge utilization $status
+fi
 
 # channels between the partitions at the top
 if [ "$(level_stage $TOP)" = 6_final ]; then
@@ -137,5 +148,5 @@ for level in $PARTITIONS; do
 done
 judge eco_endpoints $status "$estimated"
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $skipped skipped"
 [ $failed -eq 0 ]
