@@ -1,0 +1,84 @@
+include = "signoff/fwd_engine_eco.limits.toml"
+design = "designs/fwd_engine.json"
+
+# the revision's build folder; a trial round elsewhere is judged with -D revision=FOLDER
+[vars]
+revision = "build/eco"
+
+[files]
+synth = "build/fwd_engine/1_synth.v"
+def = "$revision/fwd_engine/6_final.def"
+gds = "$revision/fwd_engine/6_final.gds"
+
+[frozen]
+start = "build/fwd_engine/6_final.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the 1.25 ns revision only resizes, swaps, buffers and moves standard cells of the routed base"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fwd_engine_func.sdc"]
+vars = { CORE_PERIOD = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fwd_engine_shift.sdc"]
+
+# partition ports are registered on both sides, so the top's wiring has 30% of the period each way
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+
+# the revision's own targets
+[[goal]]
+figure = "period_ns"
+max = 1.25
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.600
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.100
+
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
