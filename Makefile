@@ -268,3 +268,5 @@ bump_sources: build/bier_replicator/6_final.def
 
 clean:
 	rm -rf $(BUILD)
+
+include eco/eco.mk
