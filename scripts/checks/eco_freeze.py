@@ -1,4 +1,5 @@
 import argparse
+import filecmp
 import re
 import sys
 
@@ -98,6 +99,8 @@ def main():
         return 2
 
     print(f'data: {args.level}: {len(base_macros)} macros and {len(base_special)} supply nets of {args.base}')
+    if filecmp.cmp(args.base, args.revision, shallow=False):
+        print(f'data: {args.level}: {args.revision} is the base\'s DEF, byte for byte')
     failures = 0
 
     moved = sorted(name for name in base_macros if revision_macros.get(name) != base_macros[name])
