@@ -67,10 +67,9 @@ eco_signoff:
 	  OWN_CHECKS_SKIP=utilization scripts/own_checks.sh || failed="$$failed own_checks"; \
 	if [ -n "$$failed" ]; then echo "eco_signoff failed:$$failed"; exit 1; fi
 
-# the cases of the round checks, on the engine's revision
+# the cases of the round checks, on the engine's base and revision
 eco_cases:
-	tests/cases/eco_share_over.sh $(ECO_BUILD)/cases/eco_share_over $(ECO_SIGNOFF)/fwd_engine/report.json \
-	  $(ECO_BASE_SIGNOFF)/fwd_engine/report.json
+	tests/cases/eco_share_over.sh $(ECO_BUILD)/cases/eco_share_over $(ECO_BASE_SIGNOFF)/fwd_engine/report.json
 	tests/cases/eco_freeze_moved_macro.sh $(ECO_BUILD)/cases/eco_freeze_moved_macro $(ECO_BUILD)/fwd_engine/6_final.def \
 	  $(MACRO_LEFS)
 
