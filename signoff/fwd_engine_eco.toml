@@ -28,18 +28,30 @@ sdc = ["constraints/fwd_engine_shift.sdc"]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_pct = [0, 30]
+input_pct = [1.6, 30]
 output_pct = [0, 30]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# reset and scan inputs may change right at the clock edge
+[[timing.port]]
+name = ["rst_n", "scan_en", "scan_in*"]
+modes = ["func"]
+input_pct = [0, 30]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0, 30]
+input_pct = [1.6, 30]
 output_pct = [0, 30]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# reset and scan inputs may change right at the clock edge
+[[timing.port]]
+name = ["rst_n", "scan_en", "scan_in*"]
+modes = ["shift"]
+input_pct = [0, 30]
 
 [[macro]]
 name = "fakeram_256x128"

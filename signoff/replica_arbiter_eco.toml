@@ -28,18 +28,30 @@ sdc = ["constraints/replica_arbiter_shift.sdc"]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_pct = [0, 30]
+input_pct = [1.6, 30]
 output_pct = [0, 30]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# reset and scan inputs, and inputs from outside the block, may change right at the clock edge
+[[timing.port]]
+name = ["rst_n", "scan_en", "scan_in*", "lane*_credit"]
+modes = ["func"]
+input_pct = [0, 30]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0, 30]
+input_pct = [1.6, 30]
 output_pct = [0, 30]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# reset and scan inputs, and inputs from outside the block, may change right at the clock edge
+[[timing.port]]
+name = ["rst_n", "scan_en", "scan_in*", "lane*_credit"]
+modes = ["shift"]
+input_pct = [0, 30]
 
 # the engines' SRAMs are not in the arbiter; the top's bench, which tests it in place, needs their models
 [[macro]]
