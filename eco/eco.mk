@@ -58,7 +58,8 @@ eco_signoff:
 	  env -u SCAN_EN_FREE signoff run signoff/$(level)_eco.toml -D revision=$(ECO_BUILD) -j $(ECO_SIGNOFF_JOBS) \
 	    --out $(ECO_SIGNOFF)/$(level) || failed="$$failed signoff:$(level)"; \
 	  python3 scripts/checks/eco_share.py --level $(level) --revision $(ECO_SIGNOFF)/$(level)/report.json \
-	    --base $(ECO_BASE_SIGNOFF)/$(level)/report.json || failed="$$failed eco_share:$(level)"; \
+	    --base $(ECO_BASE_SIGNOFF)/$(level)/report.json --base-def $(ECO_BASE)/$(level)/6_final.def \
+	    --revision-def $(ECO_BUILD)/$(level)/6_final.def || failed="$$failed eco_share:$(level)"; \
 	  python3 scripts/checks/eco_freeze.py --level $(level) --base $(ECO_BASE)/$(level)/6_final.def \
 	    --revision $(ECO_BUILD)/$(level)/6_final.def --lef $(MACRO_LEFS) \
 	    $(foreach block,$(BLOCKS_$(level)),$(ECO_BASE)/$(block)/abstract/$(block).lef) \

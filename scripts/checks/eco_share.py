@@ -24,11 +24,28 @@ def whole(value, what):
     return int(value)
 
 
+def same_file(first, second):
+    try:
+        with open(first, 'rb') as one, open(second, 'rb') as other:
+            return one.read() == other.read()
+    except OSError as error:
+        raise ReportError(f'cannot compare {first} with {second}: {error}')
+
+
 # the round's changes from sign-off's frozen check, the instance count from the base's own run
-def changes(report, path):
+# sign-off's frozen check refuses a revision whose layout is the base's byte for byte, as it is where
+# a round changed nothing; only then, and only with both DEFs given and equal, are the changes zero
+def changes(report, path, base_def=None, revision_def=None):
     frozen = report.get('checks', {}).get('frozen')
     if not isinstance(frozen, dict):
         raise ReportError(f'{path} holds no frozen check')
+    refused = [item for item in frozen.get('items', [])
+               if 'frozen.start is the final layout itself' in str(item.get('text', ''))]
+    if frozen.get('status') == 'error' and refused and base_def and revision_def:
+        if not same_file(base_def, revision_def):
+            raise ReportError(f'the frozen check of {path} refused a layout that differs from the base')
+        print(f'data: {revision_def} is {base_def} byte for byte, which the frozen check refuses to compare')
+        return {kind: 0 for kind in KINDS}
     if frozen.get('status') not in ('pass', 'fail'):
         raise ReportError(f'the frozen check of {path} ended as {frozen.get("status")!r}')
     figures = frozen.get('figures', {})
@@ -45,9 +62,11 @@ def main():
     parser.add_argument('--level', required=True)
     parser.add_argument('--revision', required=True, help="report.json of the revision's sign-off run")
     parser.add_argument('--base', required=True, help="report.json of the base's sign-off run")
+    parser.add_argument('--base-def', help="the base's routed DEF")
+    parser.add_argument('--revision-def', help="the revision's routed DEF")
     args = parser.parse_args()
     try:
-        counts = changes(read_report(args.revision), args.revision)
+        counts = changes(read_report(args.revision), args.revision, args.base_def, args.revision_def)
         base = read_report(args.base)
         cells = whole(base.get('figures', {}).get('placed_cells'), f'placed_cells of {args.base}')
         if cells == 0:

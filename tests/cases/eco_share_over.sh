@@ -38,4 +38,18 @@ if [ $status -ne 2 ] || ! grep -q 'cannot run: ' "$work/missing.log"; then
   echo "the share check ran without the moved cells" >&2
   exit 1
 fi
-echo "the share check failed on a round over 4% and refused a report without its figures"
+# a frozen check that refused its layout as the base's, given two DEFs that differ
+printf '%s\n' '{"checks": {"frozen": {"status": "error", "items": [{"name": "run", "status": "error", "text": "frozen.start is the final layout itself"}]}}}' \
+  > "$work/refused.json"
+printf 'DESIGN base ;\n' > "$work/base.def"
+printf 'DESIGN revision ;\n' > "$work/revision.def"
+echo "broken: a refused frozen check with DEFs that differ"
+status=0
+python3 scripts/checks/eco_share.py --level case --revision "$work/refused.json" --base "$2" \
+  --base-def "$work/base.def" --revision-def "$work/revision.def" > "$work/refused.log" 2>&1 || status=$?
+cat "$work/refused.log"
+if [ $status -ne 2 ] || ! grep -q 'cannot run: ' "$work/refused.log"; then
+  echo "the share check took a refused frozen check for an unchanged layout" >&2
+  exit 1
+fi
+echo "the share check failed on a round over 4% and refused a report without its figures or with a refused layout that changed"
