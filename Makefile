@@ -242,7 +242,8 @@ ci-flow:
 	$(MAKE) LEVEL=fwd_engine equiv
 	$(MAKE) LEVEL=fwd_engine def
 
-# every level to its stream and sign-off, partitions first, then the project's own checks
+# every level to its stream and sign-off, partitions first, then the project's own checks, and then
+# the same for the 1.25 ns revision, whose rounds start from the base's sign-off
 # a failed step is counted and the rest still run. Sign-off and the own checks read the constraints
 # as they stand, without the layout flow's free scan enable.
 # SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv
@@ -260,6 +261,8 @@ signoff:
 	  env -u SCAN_EN_FREE signoff run signoff/$$level.toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff:$$level"; \
 	done; \
 	env -u SCAN_EN_FREE scripts/own_checks.sh || failed="$$failed own_checks"; \
+	$(MAKE) eco || failed="$$failed eco"; \
+	$(MAKE) eco_signoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed="$$failed eco_signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 # the top's supply feed points for sign-off, from its routed grid

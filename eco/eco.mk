@@ -55,7 +55,7 @@ eco_level:
 eco_signoff:
 	@failed=""; \
 	$(foreach level,$(ECO_LEVELS), \
-	  env -u SCAN_EN_FREE signoff run signoff/$(level)_eco.toml -D revision=$(ECO_BUILD) -j $(ECO_SIGNOFF_JOBS) \
+	  env -u SCAN_EN_FREE signoff run signoff/$(level)_eco.toml -D revision=$(ECO_BUILD) -j $(ECO_SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) \
 	    --out $(ECO_SIGNOFF)/$(level) || failed="$$failed signoff:$(level)"; \
 	  python3 scripts/checks/eco_share.py --level $(level) --revision $(ECO_SIGNOFF)/$(level)/report.json \
 	    --base $(ECO_BASE_SIGNOFF)/$(level)/report.json --base-def $(ECO_BASE)/$(level)/6_final.def \

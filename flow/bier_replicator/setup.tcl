@@ -52,6 +52,7 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # slew and load limits keep 15% in hand for what routing adds to the global routes
 set slew_margin 15
 set port_buffer BUFx4_ASAP7_75t_R
+set port_reach 20.0
 
 # power
 # the platform gives M8 and M9 no resistance, which stops the drop analysis

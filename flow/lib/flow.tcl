@@ -138,6 +138,7 @@ proc remove_scan_outputs {} {
           set input [$iterm getNet]
         }
       }
+      $inst setDoNotTouch false
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
       set net $input

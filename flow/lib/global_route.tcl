@@ -23,20 +23,27 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ni {INPUT OUTPUT}} {
     continue
   }
-  set masters {}
-  foreach iterm [$net getITerms] {
-    if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
-      lappend masters [[[$iterm getInst] getMaster] getName]
-    }
-  }
-  if {![llength [lsearch -all -inline -regexp -not $masters {^(BUF|INV|HB)}]] ||
-      [llength [lsearch -all -inline -glob $masters TIE*]]} {
-    continue
-  }
   set box [$bterm getBBox]
   set micron [$block getDbUnitsPerMicron]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+  set masters {}
+  set reach 0.0
+  foreach iterm [$net getITerms] {
+    if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+      lappend masters [[[$iterm getInst] getMaster] getName]
+      lassign [[$iterm getInst] getLocation] x y
+      set reach [expr {max($reach, abs($x / double($micron) - [lindex $location 0]) +
+        abs($y / double($micron) - [lindex $location 1]))}]
+    }
+  }
+  # an output's driver must also stand near its pin: a partition's timing view lumps the wire between
+  # them into the pin, and at the top an engine output 161 um from its inverter broke the slew limit
+  if {(![llength [lsearch -all -inline -regexp -not $masters {^(BUF|INV|HB)}]] &&
+       ([$bterm getIoType] eq "INPUT" || $reach <= $port_reach)) ||
+      [llength [lsearch -all -inline -glob $masters TIE*]]} {
+    continue
+  }
   set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location $location \
     -buffer_name port_buffer_$index -net_name port_net_$index]
   set_dont_touch $buffer
