@@ -43,6 +43,15 @@ arbiter sign-off 2        579f5b2    replica_arbiter  sign-off  +326.5  0       
 top sign-off 2            579f5b2    bier_replicator  sign-off  +152.8  0         +15.2      -     0         2,584      signoff_second_pass.rst
 engine routed             10cad7b    fwd_engine       route     +185.4  0         +13.7      0     0         -          hold_and_clock_closure.rst
 arbiter routed            10cad7b    replica_arbiter  route     +310.2  0         +6.7       0     0         -          hold_and_clock_closure.rst
-top, pin aim 218 ps      136aea9    bier_replicator  route     +86.0   0         +9.9       0     0         -          hold_and_clock_closure.rst
+top, pin aim 218 ps       136aea9    bier_replicator  route     +86.0   0         +9.9       0     0         -          hold_and_clock_closure.rst
 top routed                10cad7b    bier_replicator  route     +79.4   0         +8.8       0     0         -          hold_and_clock_closure.rst
+engine sign-off 5         724e88e    fwd_engine       sign-off  +199.1  0         +11.8      -     0         5,988      closing_run.rst
+arbiter sign-off 3        724e88e    replica_arbiter  sign-off  +316.6  0         +4.9       -     0         6,989      closing_run.rst
+top sign-off 3            724e88e    bier_replicator  sign-off  +153.8  0         +7.9       -     0         2,324      closing_run.rst
+engine routed             ef9cb64    fwd_engine       route     +143.3  0         +13.3      0     0         -          closing_run.rst
+arbiter routed            ef9cb64    replica_arbiter  route     +311.7  0         +7.0       0     0         -          closing_run.rst
+top routed                ef9cb64    bier_replicator  route     +62.2   0         +11.1      0     0         -          closing_run.rst
+top timing, --only        ef9cb64    bier_replicator  sign-off  +94.7   0         +10.6      -     -         -          closing_run.rst
+engine ECO round 1        724e88e    fwd_engine       eco 1.25  +150.6  0         +11.8      -     -         -          eco_round_1.rst
+arbiter ECO round 1       724e88e    replica_arbiter  eco 1.25  +268.2  0         +4.9       -     -         -          eco_round_1.rst
 ========================= ========== ================ ========= ======= ========= ========== ===== ========= ==========================
