@@ -99,10 +99,11 @@ change.
      - Top pin to partition pins 180 to 195 ps, partition pin to sinks 250 to
        290 ps, every sink within 430 to 485 ps, and SRAM offsets kept within
        the 40 ps of their partition.
-     - The flat insertion and skew check of the project's own scripts on the
-       routed top, base and ECO. It is written and fails on a clock made 400 ps
-       late, but it cannot run on the routed block yet, because read flat the
-       arbiter's extracted parasitics leave four of its nets unjoined.
+     - The flat insertion and skew check of the project's own scripts, which
+       ``make signoff`` runs on the routed top of each revision and which fails
+       on a clock made 400 ps late. In the closing run of commit 724e88e every
+       sink lies at 446.1 to 478.1 ps (32.0 ps of skew) and the partition pins
+       at 188.5 to 193.7 ps.
    * - R9
      - An ECO round may touch about 920 instances of an engine, and one SLVT
        swap gains 7 to 18 ps at SS. A base repaired to zero slack at 1.30 ns

@@ -1,7 +1,7 @@
 Integration Notes
 =================
 
-``bier_replicator`` is a hardened block of about 505 by 255 um with 48 SRAMs.
+``bier_replicator`` is a hardened block of 579.528 by 294.300 um with 48 SRAMs.
 The router carries two instances, one per pair of ingress pipelines. Each sits
 between a header parser on its west edge and an egress queue on its east edge,
 and talks to both without retiming. Its function, ports and beat formats are
@@ -32,21 +32,36 @@ Views
 =============== ===========================================================
 View            Content
 =============== ===========================================================
-GDS             Merged layout of the top and its five partition instances
+GDS             Merged layout of the level, with its cells, SRAMs and
+                partition instances
 LEF             Abstract: outline, signal and supply pins, blockages
 Liberty         Timing view per corner: slow (SS), fast (FF) and typical
                 (TT)
-Netlist         Routed netlist of the top with the partitions
-SPEF            Extracted parasitics of all levels, per corner
+Netlist         Routed netlist of the level
+SPEF            Extracted parasitics of the level, per corner
 SDC             Constraints per mode: ``func`` and ``shift``
 =============== ===========================================================
 
-``make abstract LEVEL=bier_replicator`` writes the LEF and the three Liberty
-views into ``build/bier_replicator/abstract/``. The Liberty views are written
-without drivers on the inputs, so that the chip's own cells drive the pins. The
-block's constraints are ``constraints/bier_replicator_func.sdc`` and
-``constraints/bier_replicator_shift.sdc``. The GDS, netlist and SPEF of each
-revision are written by the hand-off build of that revision.
+``make LEVEL=NAME views`` writes the views of the base into
+``build/NAME/views/`` for each level (``fwd_engine``, ``replica_arbiter`` and
+``bier_replicator``). The top's GDS holds the partitions' layouts, and its
+netlist and SPEF are those of the top alone, so a flat analysis reads the
+partitions' netlists and SPEF beside them (five instances: ``u_engine0`` to
+``u_engine3`` of ``fwd_engine`` and ``u_arbiter`` of ``replica_arbiter``). The
+1.25 ns revision's views are written by ``make eco`` into ``build/eco/NAME/``
+with the same names. Each Liberty view is written in a session of its own
+corner, from constraints without driving cells, so that the chip's own cells
+drive the pins and the fast view carries the fast corner's delays.
+
+Instantiation
+-------------
+
+The block is placed unrotated (R0). Its pins are on M4, M5 and M6 at the
+outline. The header, configuration, reset, ``scan_en`` and ``scan_in`` pins are
+on the west edge, the replica lanes, credits and ``scan_out`` on the east edge
+in lane order (lane 0 northmost, each lane's credit beside its data), and
+``clk`` at the middle of the south edge. The pin order is the Interface's and
+is frozen for both revisions.
 
 Clock
 -----
@@ -57,9 +72,11 @@ never both. The block has no other clock and no crossing.
 
 The insertion delay from ``clk`` to every flip-flop and SRAM clock pin lies in a
 window of 430 to 485 ps at SS, within the limits of 600 ps insertion and 100 ps
-skew, in both revisions. The header parser and the egress queue must be
-balanced to the same insertion figure, because the port budgets below count
-from the mean clock arrival at the block's sinks and are met without retiming.
+skew, in both revisions. Timed flat on the closing base at SS, the sinks lie at
+446.1 to 478.1 ps (32.0 ps of skew), and their mean clock arrival, on the flow's
+extraction, is 460.4 ps at SS and 280.5 ps at FF. The header parser and the egress queue must be balanced
+to that mean, because the port budgets below count from it and are met without
+retiming.
 
 Reset
 -----
@@ -97,8 +114,8 @@ Ports                                             Dir  Share 1.30 ns  1.25 ns
 
 For an input, the share is the latest arrival at the block pin after the mean
 clock arrival. For an output, it is what the receiver needs after the pin,
-wire and setup included. Minimum delays are zero, and hold is met inside the
-block against them. ``scan_en``, ``scan_in`` and ``scan_out`` are timed in shift
+wire and setup included. Minimum delays are zero at the block's pins, and hold is met inside the block
+against them. ``scan_en``, ``scan_in`` and ``scan_out`` are timed in shift
 mode only, and ``scan_en`` must be low and steady in functional mode.
 
 Egress queue
@@ -116,10 +133,34 @@ Scan
 ----
 
 The block has 24 scan chains, four for the top logic and four for each
-partition instance, stitched by placement. ``scan_in[23:0]`` are on the west
-edge and ``scan_out[23:0]`` on the east edge, and the chain map is given in the
-Interface, section Scan. Shift runs at 10 ns with ``scan_en`` high. The reset
-synchronizer is in no chain.
+partition instance, stitched by placement and ordered by clock leaf.
+``scan_in[23:0]`` are on the west edge and ``scan_out[23:0]`` on the east edge,
+and the chain map is given in the Interface, section Scan. Shift runs at 10 ns
+(``scan_clk``) with ``scan_en`` high. The reset synchronizer is in no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Flip-flops per chain
+     - Inverting
+   * - 3:0
+     - top logic
+     - 332 or 333
+     - chain 3
+   * - 7:4, 11:8, 15:12, 19:16
+     - each engine
+     - 2,271
+     - all
+   * - 23:20
+     - ``u_arbiter``
+     - 3,224 or 3,225
+     - chains 21 and 23
+
+An inverting chain returns the complement of the bit shifted in, and a tester
+must compare its output with that polarity. The longest chain takes 3,225
+shift cycles.
 
 Power
 -----
@@ -130,11 +171,42 @@ grids reach M6. The block is fed from the chip's bumps above it, 16 um pads on
 M9 with each rail's bumps on a 50 um pitch, and the M9 mesh is its supply pins.
 
 Static IR drop inside the block is at most 2.5% per rail, measured from the
-bumps (1.8% on the top grid and 0.7% inside a partition). The package and bumps
-are outside that figure. The SRAMs take 2.0 mW per ``fakeram_256x128`` and 0.7
-mW per ``fakeram7_256x32`` at full read rate, 75.2 mW for the 48 macros of one
-block. Standard-cell power follows from the activity of the workload run, and is
-not yet measured.
+bumps, and is shared between the levels because their drops add. The package
+and bumps are outside that figure.
+
+=================== ========== =============================================
+Level               Share      Measured on the base (VDD, VSS)
+=================== ========== =============================================
+Top grid            1.8%       1.44%, 1.60% (own check ``top_grid_ir``, each
+                               partition's current spread over its supply
+                               pins; sign-off's own figure is not usable, see
+                               below)
+Each engine         0.7%       0.29%, 0.35% (sign-off)
+Arbiter             0.7%       0.17%, 0.16% (sign-off)
+=================== ========== =============================================
+
+The figures come from the closing run of commit 724e88e. In all, the drop is
+1.74% on VDD and 1.95% on VSS. Sign-off draws each partition's whole
+current at one point of each of its supply straps, and reads about 4.7% at the
+top, which is listed as a fault of the sign-off command.
+
+At the workload's activity an engine takes 53.9 mW, of which 45.6 mW are its
+12 SRAMs, and the arbiter 7.3 mW (sign-off at TT, closing run). The SRAM
+figures are estimates: the kit's SRAM models have a typical view only, their
+power is taken as 2.0 mW per ``fakeram_256x128`` and 0.7 mW per
+``fakeram7_256x32`` at full read rate, and their timing carries a 10% derate
+in place of slow and fast views. Every path into or out of an SRAM is
+therefore an estimate, at both corners.
+
+Open items
+----------
+
+The list of open items, each with its figure, is kept in the README's status
+and in ``signoff/pending``. For integration, note that the top's whole
+sign-off run on the closing base of commit 724e88e failed on the output slew of
+four engine pins (343 ps against 320 ps), that the layout of commit ef9cb64
+fixes it (its timing checks pass), and that the 1.25 ns revision has been
+timed at the partitions only.
 
 Layers
 ------
