@@ -708,6 +708,18 @@ endpoints that are each 48.5 ps short. The base is therefore repaired with about
 1.30 ns. At base sign-off the endpoints that fail at 1.25 ns are counted in each
 partition, and that count must be small enough for the planned rounds.
 
+A round (``eco/round.tcl``) works on a copy of a level's routed base, the
+partitions first and then the top on the partitions' revision views. It reads
+the parasitics of the base's sign-off run for the slow and the fast corner,
+times both modes at 1.25 ns with every port budget at its share of the new
+period, and repairs only what fails, with sizing, Vt swaps and buffers. The
+cells that it does not change are locked where they stand. It then reroutes
+incrementally, fills, extracts and writes the stream. A level that meets 1.25
+ns in every mode and corner is left as it is, and its revision is its base byte
+for byte. The share of changed cells is counted against the base's placed
+cells from sign-off's frozen check, and the macros and supply wiring are
+compared with the base's DEF.
+
 Sizing
 ------
 
