@@ -62,5 +62,6 @@ A trial round at a tighter period goes into a folder of its own, for example
 ``signoff run ... -D revision=build/trial``. It is a test of the round, not a revision.
 
 Sign-off's frozen check refuses to compare a layout with itself, so on a level whose rounds changed
-nothing it ends in an error. The revision's DEF is then the base's byte for byte, which
-``eco_freeze.py`` reports.
+nothing it ends in an error, listed in ``signoff/pending`` as the tool's. The revision's DEF is then
+the base's byte for byte, which ``eco_freeze.py`` reports, and ``eco_share.py`` counts no change only
+when it is given both DEFs and finds them equal.
