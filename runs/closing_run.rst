@@ -64,9 +64,21 @@ Level               724e88e          ef9cb64          Hold cells
 (setup at SS / hold at FF in ps, the flow's final reports). Timed flat on the
 flow's extraction of ef9cb64, setup is +76.1 ps at SS and hold +7.0 ps at FF,
 every sink lies at 445.5 to 476.6 ps (31.1 ps of skew) and the partition pins
-at 185.2 to 189.8 ps. The engine's setup fell by 42 ps, on output paths that
-now pass a port buffer, and stays within the 30% budget. No whole run of
-ef9cb64 has been made yet.
+at 185.2 to 189.8 ps. The engine's setup fell by 42 ps in the flow, on output
+paths that now pass a port buffer, and stays within the 30% budget.
+
+A whole run of the engine of ef9cb64, in the project's tree, passed 28 checks
+(setup +163.2 ps, hold +13.8 ps, drop 0.35%, 53.9 mW, 34,354 placed cells) and
+failed only ``record``, which holds its figures to those recorded from the
+closing run:
+
+::
+
+   FAIL  record       16 of 17 items passed, 0 s
+           fail setup_slack_ns: 0.16319, recorded as 0.19907 (within 0.026)
+
+The figures are to be recorded again by the next closing run. No whole run of
+the arbiter or the top of ef9cb64 has been made.
 
 Own checks
 ----------

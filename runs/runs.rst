@@ -54,4 +54,5 @@ top routed                ef9cb64    bier_replicator  route     +62.2   0       
 top timing, --only        ef9cb64    bier_replicator  sign-off  +94.7   0         +10.6      -     -         -          closing_run.rst
 engine ECO round 1        724e88e    fwd_engine       eco 1.25  +150.6  0         +11.8      -     -         -          eco_round_1.rst
 arbiter ECO round 1       724e88e    replica_arbiter  eco 1.25  +268.2  0         +4.9       -     -         -          eco_round_1.rst
+engine sign-off 6         ef9cb64    fwd_engine       sign-off  +163.2  0         +13.8      -     0         6,014      closing_run.rst
 ========================= ========== ================ ========= ======= ========= ========== ===== ========= ==========================
