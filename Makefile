@@ -92,7 +92,7 @@ FLOW_LIB = flow/lib/flow.tcl $(LEVEL_DIR)/setup.tcl $(SDC_FILE) $(SDC_SHIFT_FILE
   $(BLOCK_FAST_LIB_FILES)
 
 .PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route fill final gds views
-.PHONY: def checks equiv abstract ci ci-flow signoff bump_sources clean
+.PHONY: def checks equiv abstract ci ci-flow signoff signoff_base bump_sources clean
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 scan_swap: $(BUILD)/2_2_scan_swap.odb
@@ -242,14 +242,19 @@ ci-flow:
 	$(MAKE) LEVEL=fwd_engine equiv
 	$(MAKE) LEVEL=fwd_engine def
 
-# every level to its stream and sign-off, partitions first, then the project's own checks, and then
-# the same for the 1.25 ns revision, whose rounds start from the base's sign-off
-# a failed step is counted and the rest still run. Sign-off and the own checks read the constraints
-# as they stand, without the layout flow's free scan enable.
+# every level of both revisions to its stream and sign-off, partitions first, then the project's own
+# checks (scripts/signoff_all.sh says in which order, and what goes on side by side). A failed step is
+# counted and the rest still run. Sign-off and the own checks read the constraints as they stand,
+# without the layout flow's free scan enable.
 # SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv
 SIGNOFF_LEVELS = fwd_engine replica_arbiter bier_replicator
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
 signoff:
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) THREADS=$(THREADS) MAKE="$(MAKE)" scripts/signoff_all.sh
+
+# the base alone, one level after the other
+signoff_base:
 	@failed=""; \
 	for level in $(BLOCKS_bier_replicator); do \
 	  $(MAKE) LEVEL=$$level BUILD=build/$$level views || failed="$$failed views:$$level"; \
@@ -258,12 +263,10 @@ signoff:
 	  || failed="$$failed final:bier_replicator"; \
 	$(MAKE) bump_sources || failed="$$failed bump_sources"; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  env -u SCAN_EN_FREE signoff run signoff/$$level.toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff:$$level"; \
+	  env -u SCAN_EN_FREE signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff:$$level"; \
 	done; \
 	env -u SCAN_EN_FREE scripts/own_checks.sh || failed="$$failed own_checks"; \
-	$(MAKE) eco || failed="$$failed eco"; \
-	$(MAKE) eco_signoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed="$$failed eco_signoff"; \
-	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "signoff_base failed:$$failed"; exit 1; fi
 
 # the top's supply feed points for sign-off, from its routed grid
 bump_sources: build/bier_replicator/6_final.def

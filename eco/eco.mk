@@ -52,21 +52,32 @@ eco_level:
 
 # sign-off of every level of the revision, its own checks, the 4% rule and the freeze of macros and
 # grid; a failed step is counted and the rest still run
+.PHONY: eco_signoff_level eco_own_checks
 eco_signoff:
 	@failed=""; \
-	$(foreach level,$(ECO_LEVELS), \
-	  env -u SCAN_EN_FREE signoff run signoff/$(level)_eco.toml -D revision=$(ECO_BUILD) -j $(ECO_SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) \
-	    --out $(ECO_SIGNOFF)/$(level) || failed="$$failed signoff:$(level)"; \
-	  python3 scripts/checks/eco_share.py --level $(level) --revision $(ECO_SIGNOFF)/$(level)/report.json \
-	    --base $(ECO_BASE_SIGNOFF)/$(level)/report.json --base-def $(ECO_BASE)/$(level)/6_final.def \
-	    --revision-def $(ECO_BUILD)/$(level)/6_final.def || failed="$$failed eco_share:$(level)"; \
-	  python3 scripts/checks/eco_freeze.py --level $(level) --base $(ECO_BASE)/$(level)/6_final.def \
-	    --revision $(ECO_BUILD)/$(level)/6_final.def --lef $(MACRO_LEFS) \
-	    $(foreach block,$(BLOCKS_$(level)),$(ECO_BASE)/$(block)/abstract/$(block).lef) \
-	    || failed="$$failed eco_freeze:$(level)";) \
-	env -u SCAN_EN_FREE CORE_PERIOD=$(ECO_PERIOD) OWN_CHECKS_BUILD=$(ECO_BUILD) OWN_CHECKS_SIGNOFF=$(ECO_SIGNOFF) \
-	  OWN_CHECKS_SKIP=utilization scripts/own_checks.sh || failed="$$failed own_checks"; \
+	$(foreach level,$(ECO_LEVELS),$(MAKE) --no-print-directory ECO_LEVEL=$(level) eco_signoff_level \
+	  || failed="$$failed $(level)";) \
+	$(MAKE) --no-print-directory eco_own_checks || failed="$$failed own_checks"; \
 	if [ -n "$$failed" ]; then echo "eco_signoff failed:$$failed"; exit 1; fi
+
+# one level: sign-off, the 4% rule and the freeze
+eco_signoff_level:
+	@failed=""; \
+	env -u SCAN_EN_FREE signoff run signoff/$(ECO_LEVEL)_eco.toml -D revision=$(ECO_BUILD) -j $(ECO_SIGNOFF_JOBS) \
+	  $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF)/$(ECO_LEVEL) || failed="$$failed signoff"; \
+	python3 scripts/checks/eco_share.py --level $(ECO_LEVEL) --revision $(ECO_SIGNOFF)/$(ECO_LEVEL)/report.json \
+	  --base $(ECO_BASE_SIGNOFF)/$(ECO_LEVEL)/report.json --base-def $(ECO_BASE)/$(ECO_LEVEL)/6_final.def \
+	  --revision-def $(ECO_BUILD)/$(ECO_LEVEL)/6_final.def || failed="$$failed eco_share"; \
+	python3 scripts/checks/eco_freeze.py --level $(ECO_LEVEL) --base $(ECO_BASE)/$(ECO_LEVEL)/6_final.def \
+	  --revision $(ECO_BUILD)/$(ECO_LEVEL)/6_final.def --lef $(MACRO_LEFS) \
+	  $(foreach block,$(BLOCKS_$(ECO_LEVEL)),$(ECO_BASE)/$(block)/abstract/$(block).lef) \
+	  || failed="$$failed eco_freeze"; \
+	if [ -n "$$failed" ]; then echo "eco_signoff_level $(ECO_LEVEL) failed:$$failed"; exit 1; fi
+
+# the own checks on the revision
+eco_own_checks:
+	env -u SCAN_EN_FREE CORE_PERIOD=$(ECO_PERIOD) OWN_CHECKS_BUILD=$(ECO_BUILD) OWN_CHECKS_SIGNOFF=$(ECO_SIGNOFF) \
+	  OWN_CHECKS_SKIP=utilization scripts/own_checks.sh
 
 # the cases of the round checks, on the engine's base and revision
 eco_cases:
