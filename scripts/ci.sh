@@ -5,7 +5,9 @@ cd "$(dirname "$0")/.."
 # make exports the layout flow's free scan enable, which sign-off must never see
 unset SCAN_EN_FREE
 
-threads=${THREADS:-4}
+# eight threads where the machine has them (two lanes of four jobs), four otherwise
+cores=$(nproc)
+threads=${THREADS:-$((cores >= 8 ? 8 : 4))}
 log_dir=build/ci
 rm -rf "$log_dir"
 mkdir -p "$log_dir/claims" "$log_dir/cases"
