@@ -3,8 +3,9 @@
 #
 # Sign-off runs go one at a time, in this order: base fwd_engine, replica_arbiter, bier_replicator,
 # then the same for the 1.25 ns revision. The layout work that a later run needs goes on beside the
-# run before it: the top's final stage beside the engine's sign-off, each level's ECO rounds as soon
-# as its base sign-off has ended, and the base's own checks beside the revision's later sign-offs.
+# run before it: the arbiter's views and the top's final stage beside the engine's sign-off, each
+# level's ECO rounds as soon as its base sign-off has ended, and the base's own checks beside the
+# revision's later sign-offs.
 # A failed step is counted and the rest still run; the script ends with status 1 if any step failed.
 #
 # SIGNOFF_ARGS are passed to every sign-off run (--record writes runs/signoff.csv).
@@ -70,20 +71,21 @@ eco_signoff_level() {
     eco_signoff_level
 }
 
-# the partitions to their views, side by side
-for level in fwd_engine replica_arbiter; do
-  background views_$level $MAKE --no-print-directory THREADS="$THREADS" LEVEL=$level BUILD=build/$level views
-done
-collect views_fwd_engine views_replica_arbiter
-
-# the top on the partitions' views, beside the engine's sign-off
-background final_bier_replicator sh -c "$MAKE --no-print-directory THREADS=$THREADS LEVEL=bier_replicator \
-  BUILD=build/bier_replicator ABSTRACT_STAGE=6_final final && $MAKE --no-print-directory bump_sources"
+# the engine to its views; the arbiter's floorplan faces the engine's pins, so the arbiter and then
+# the top follow beside the engine's sign-off
+step views:fwd_engine $MAKE --no-print-directory THREADS="$THREADS" LEVEL=fwd_engine BUILD=build/fwd_engine views
+arbiter_and_top() {
+  $MAKE --no-print-directory THREADS="$THREADS" LEVEL=replica_arbiter BUILD=build/replica_arbiter views || return 1
+  $MAKE --no-print-directory THREADS="$THREADS" LEVEL=bier_replicator BUILD=build/bier_replicator ABSTRACT_STAGE=6_final \
+    final || return 1
+  $MAKE --no-print-directory bump_sources
+}
+background views:replica_arbiter,final:bier_replicator arbiter_and_top
 step signoff:fwd_engine signoff_base fwd_engine
+collect views:replica_arbiter,final:bier_replicator
 background eco:fwd_engine eco_level fwd_engine
 step signoff:replica_arbiter signoff_base replica_arbiter
 background eco:replica_arbiter eco_level replica_arbiter
-collect final_bier_replicator
 step signoff:bier_replicator signoff_base bier_replicator
 
 # the revision's top needs both partitions' rounds and the base top's sign-off
