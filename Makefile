@@ -218,7 +218,17 @@ build/$(1)/6_final.gds: FORCE
 endef
 $(foreach block,$(filter-out $(HELD_BLOCKS),$(BLOCKS)),$(eval $(call block_views,$(block))))
 
-# hand-off views
+# hand-off views: one level's with LEVEL=NAME, else every level of both revisions
+# the revision's rounds read the parasitics of the base's sign-off runs, so those runs must stand first
+ifeq ($(origin LEVEL),file)
+views:
+	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) BUILD=build/$(level) views &&) true
+	@for level in $(SIGNOFF_LEVELS); do \
+	  test -s $(ECO_BASE_SIGNOFF)/$$level/report.json || \
+	    { echo "views: no sign-off run of $$level in $(ECO_BASE_SIGNOFF), which the revision's rounds read (make signoff)"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory eco
+else
 VIEWS = $(BUILD)/views
 views: $(BUILD)/6_final.gds $(BUILD)/abstract/$(LEVEL).lef $(BUILD)/6_final.v \
   $(foreach corner,$(CORNERS),$(BUILD)/abstract/$(LEVEL)_$(corner).lib $(BUILD)/6_final_$(corner).spef) \
@@ -230,6 +240,7 @@ views: $(BUILD)/6_final.gds $(BUILD)/abstract/$(LEVEL).lef $(BUILD)/6_final.v \
 	$(foreach corner,$(CORNERS),cp $(BUILD)/abstract/$(LEVEL)_$(corner).lib $(VIEWS)/$(LEVEL)_$(corner).lib &&) true
 	$(foreach corner,$(CORNERS),cp $(BUILD)/6_final_$(corner).spef $(VIEWS)/$(LEVEL)_$(corner).spef &&) true
 	$(foreach mode,func shift,cp $(BUILD)/6_final_$(mode).sdc $(VIEWS)/$(LEVEL)_$(mode).sdc &&) true
+endif
 
 # continuous integration: the project's script, and within it the engine through placement, its
 # checks, equivalence and the early view
