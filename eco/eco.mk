@@ -63,7 +63,8 @@ eco_signoff:
 # one level: sign-off, the 4% rule and the freeze
 eco_signoff_level:
 	@failed=""; \
-	env -u SCAN_EN_FREE signoff run signoff/$(ECO_LEVEL)_eco.toml -D revision=$(ECO_BUILD) -j $(ECO_SIGNOFF_JOBS) \
+	env -u SCAN_EN_FREE signoff run signoff/$(ECO_LEVEL)_eco.toml -D revision=$(ECO_BUILD) \
+	  $(if $(BLOCKS_$(ECO_LEVEL)),-D revision_runs=$(ECO_SIGNOFF)) -j $(ECO_SIGNOFF_JOBS) \
 	  $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF)/$(ECO_LEVEL) || failed="$$failed signoff"; \
 	python3 scripts/checks/eco_share.py --level $(ECO_LEVEL) --revision $(ECO_SIGNOFF)/$(ECO_LEVEL)/report.json \
 	  --base $(ECO_BASE_SIGNOFF)/$(ECO_LEVEL)/report.json --base-def $(ECO_BASE)/$(ECO_LEVEL)/6_final.def \

@@ -3,9 +3,11 @@ include = ["signoff/bier_replicator_eco.limits.toml", "signoff/bier_replicator.b
 design = "designs/bier_replicator.json"
 patience = 3
 
-# the revision's build folder; a trial round elsewhere is judged with -D revision=FOLDER
+# the revision's build folder and its partitions' sign-off runs; a trial round elsewhere is judged
+# with -D revision=FOLDER -D revision_runs=FOLDER
 [vars]
 revision = "build/eco"
+revision_runs = "build/signoff/eco"
 
 [files]
 synth = "build/bier_replicator/1_synth.v"
@@ -63,12 +65,14 @@ name = "fakeram7_256x32"
 name = "fwd_engine"
 lef = "$revision/fwd_engine/abstract/fwd_engine.lef"
 gds = "$revision/fwd_engine/6_final.gds"
+report = "$revision_runs/fwd_engine/report.json"
 lib = { slow = "$revision/fwd_engine/abstract/fwd_engine_slow.lib", typical = "$revision/fwd_engine/abstract/fwd_engine_typical.lib", fast = "$revision/fwd_engine/abstract/fwd_engine_fast.lib" }
 
 [[macro]]
 name = "replica_arbiter"
 lef = "$revision/replica_arbiter/abstract/replica_arbiter.lef"
 gds = "$revision/replica_arbiter/6_final.gds"
+report = "$revision_runs/replica_arbiter/report.json"
 lib = { slow = "$revision/replica_arbiter/abstract/replica_arbiter_slow.lib", typical = "$revision/replica_arbiter/abstract/replica_arbiter_typical.lib", fast = "$revision/replica_arbiter/abstract/replica_arbiter_fast.lib" }
 
 [[crossing]]
@@ -83,9 +87,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
 
+# the workload runs at the revision's period
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload +period_ns=1.25"
 
 # the revision's own targets
 [[goal]]

@@ -65,9 +65,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
 
+# the workload runs at the revision's period
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload +period_ns=1.25"
 
 
 # the revision's own targets

@@ -34,14 +34,15 @@ def same_file(first, second):
 
 # the round's changes from sign-off's frozen check, the instance count from the base's own run
 # sign-off's frozen check refuses a revision whose layout is the base's byte for byte, as it is where
-# a round changed nothing; only then, and only with both DEFs given and equal, are the changes zero
+# a round changed nothing, and reports it as an error, or as open under its pending row; only then,
+# and only with both DEFs given and equal, are the changes zero
 def changes(report, path, base_def=None, revision_def=None):
     frozen = report.get('checks', {}).get('frozen')
     if not isinstance(frozen, dict):
         raise ReportError(f'{path} holds no frozen check')
     refused = [item for item in frozen.get('items', [])
                if 'frozen.start is the final layout itself' in str(item.get('text', ''))]
-    if frozen.get('status') == 'error' and refused and base_def and revision_def:
+    if frozen.get('status') in ('error', 'open') and refused and base_def and revision_def:
         if not same_file(base_def, revision_def):
             raise ReportError(f'the frozen check of {path} refused a layout that differs from the base')
         print(f'data: {revision_def} is {base_def} byte for byte, which the frozen check refuses to compare')
