@@ -64,6 +64,13 @@ if {![llength $all]} {
 }
 puts "data: [llength $all] sinks ($flops flops, $srams srams) from the clk pin at $::env(CHECK_CORNER)"
 
+# mean arrival, which the neighbors' trees are balanced to
+set total 0.0
+foreach entry $all {
+  set total [expr {$total + [lindex $entry 0]}]
+}
+puts [format "data: mean sink arrival %.1f ps%s" [expr {$total / [llength $all]}] $::label]
+
 # insertion and skew
 set all [lsort -real -index 0 $all]
 lassign [lindex $all 0] earliest earliest_pin
