@@ -101,9 +101,9 @@ change.
        the 40 ps of their partition.
      - The flat insertion and skew check of the project's own scripts, which
        ``make signoff`` runs on the routed top of each revision and which fails
-       on a clock made 400 ps late. In the closing run of commit 724e88e every
-       sink lies at 446.1 to 478.1 ps (32.0 ps of skew) and the partition pins
-       at 188.5 to 193.7 ps.
+       on a clock made 400 ps late. In the closing run of commit 7833d7f every
+       sink lies at 445.2 to 479.5 ps (34.2 ps of skew) and the partition pins
+       at 186.6 to 191.5 ps.
    * - R9
      - An ECO round may touch about 920 instances of an engine, and one SLVT
        swap gains 7 to 18 ps at SS. A base repaired to zero slack at 1.30 ns
@@ -113,9 +113,10 @@ change.
        about 25%, and is signed off at 1.30 ns.
      - The 1.25 ns failing-endpoint count of the project's own scripts, per
        partition on its routed database with its sign-off parasitics, which
-       fails on a design slowed by a 1.5 times cell derate. On the base of the
-       first sign-off pass no endpoint fails in either partition (worst slack
-       at 1.25 ns +135.2 ps in the engine and +283.5 ps in the arbiter).
+       fails on a design slowed by a 1.5 times cell derate. In the closing run
+       of commit 7833d7f no endpoint fails in either partition (worst slack at
+       1.25 ns +111.3 ps in the engine and +268.6 ps in the arbiter), and the
+       first ECO round changed nothing at any level.
    * - R10
      - Egress congestion let each engine send about one replica every two
        cycles, with its queue full and all eight contexts busy. A context

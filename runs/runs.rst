@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow at 1.30 ns SS with 5% derate. Setup and hold
+Each row is one run of the flow at 1.30 ns SS with 5% derate, unless its name
+or stage gives 1.25 ns. Setup and hold
 figures are the worst slack, TNS is the total negative setup slack, and
 overflow is the global placement overflow until a level is routed, after which
 it is the global routing overflow in tracks. The DRC count is the router's own
@@ -55,4 +56,10 @@ top timing, --only        ef9cb64    bier_replicator  sign-off  +94.7   0       
 engine ECO round 1        724e88e    fwd_engine       eco 1.25  +150.6  0         +11.8      -     -         -          eco_round_1.rst
 arbiter ECO round 1       724e88e    replica_arbiter  eco 1.25  +268.2  0         +4.9       -     -         -          eco_round_1.rst
 engine sign-off 6         ef9cb64    fwd_engine       sign-off  +163.2  0         +13.8      -     0         6,014      closing_run.rst
+engine sign-off 7         7833d7f    fwd_engine       sign-off  +163.2  0         +13.8      -     0         6,014      closing_run_2.rst
+arbiter sign-off 4        7833d7f    replica_arbiter  sign-off  +318.0  0         +5.9       -     0         7,040      closing_run_2.rst
+top sign-off 4            7833d7f    bier_replicator  sign-off  +94.7   0         +10.6      -     0         2,017      closing_run_2.rst
+ECO round 1, every level  7833d7f    all three        eco 1.25  +45.6   0         +5.4       -     -         -          eco_round_1.rst
+engine 1.25 ns sign-off 1 7833d7f    fwd_engine       sign-off  +114.7  0         +13.8      -     0         6,014      eco_round_1.rst
+engine 1.25 ns sign-off 2 6e51d78    fwd_engine       sign-off  +114.7  0         +13.8      -     0         6,014      eco_round_1.rst
 ========================= ========== ================ ========= ======= ========= ========== ===== ========= ==========================

@@ -2,46 +2,46 @@ name,figure,value
 bier_replicator,bench_cycles_per_header,1.5
 bier_replicator,bench_window_end_ns,3389.1
 bier_replicator,bench_window_start_ns,1394.9
-bier_replicator,cell_area_um2,2323.6
+bier_replicator,cell_area_um2,2016.66
 bier_replicator,core_area_um2,168672
 bier_replicator,die_area_um2,170555
 bier_replicator,excepted_endpoints,4
 bier_replicator,exceptions,6
-bier_replicator,hold_slack_ns,0.007884
+bier_replicator,hold_slack_ns,0.010617
 bier_replicator,max_delays_ns,5.65
 bier_replicator,period_ns,1.3
-bier_replicator,power_mw,224.855
-bier_replicator,setup_slack_ns,0.153764
+bier_replicator,power_mw,224.884
+bier_replicator,setup_slack_ns,0.094664
 bier_replicator,synth_cells,3422
 bier_replicator,timed_endpoints,14756
-bier_replicator,wire_length_um,554841
+bier_replicator,wire_length_um,551870
 fwd_engine,bench_cycles_per_header,1.5
 fwd_engine,bench_window_end_ns,3389.1
 fwd_engine,bench_window_start_ns,1394.9
-fwd_engine,cell_area_um2,5987.83
+fwd_engine,cell_area_um2,6013.99
 fwd_engine,core_area_um2,24977.3
 fwd_engine,die_area_um2,25777.4
 fwd_engine,excepted_endpoints,0
 fwd_engine,exceptions,2
-fwd_engine,hold_slack_ns,0.011777
+fwd_engine,hold_slack_ns,0.013772
 fwd_engine,period_ns,1.3
-fwd_engine,power_mw,53.9056
-fwd_engine,setup_slack_ns,0.199066
+fwd_engine,power_mw,53.9228
+fwd_engine,setup_slack_ns,0.163186
 fwd_engine,synth_cells,28093
 fwd_engine,timed_endpoints,40000
-fwd_engine,wire_length_um,580047
+fwd_engine,wire_length_um,580370
 replica_arbiter,bench_cycles_per_header,1.5
 replica_arbiter,bench_window_end_ns,3389.1
 replica_arbiter,bench_window_start_ns,1394.9
-replica_arbiter,cell_area_um2,6988.86
+replica_arbiter,cell_area_um2,7040.08
 replica_arbiter,core_area_um2,12108
 replica_arbiter,die_area_um2,12590.8
 replica_arbiter,excepted_endpoints,0
 replica_arbiter,exceptions,2
-replica_arbiter,hold_slack_ns,0.004853
+replica_arbiter,hold_slack_ns,0.005868
 replica_arbiter,period_ns,1.3
-replica_arbiter,power_mw,7.28016
-replica_arbiter,setup_slack_ns,0.316646
+replica_arbiter,power_mw,7.29243
+replica_arbiter,setup_slack_ns,0.318001
 replica_arbiter,synth_cells,26762
 replica_arbiter,timed_endpoints,54016
-replica_arbiter,wire_length_um,492516
+replica_arbiter,wire_length_um,492458
