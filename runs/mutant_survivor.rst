@@ -1,5 +1,5 @@
-Engine mutant survivor
-======================
+Mutant survivors
+================
 
 Sign-off's mutant check on ``fwd_engine`` caught 29 of the 30 mutants drawn
 over all modules, against a bar of 26. The one survivor changes the reset
@@ -84,7 +84,56 @@ Open items
 ----------
 
 Sign-off still counts the mutant as a survivor, which the bar allows, and its
-mutant settings are unchanged. The proof and its case are run by hand and are
-not yet part of ``scripts/own_checks.sh`` and ``scripts/own_checks_negative.sh``.
-The proof covers the RTL with ``scan_en`` free, not the scan chains of the
-netlist.
+mutant settings are unchanged. The proof and its case are part of
+``scripts/own_checks.sh`` and passed in the second closing run. The proof
+covers the RTL with ``scan_en`` free, not the scan chains of the netlist.
+
+Top survivor 26
+---------------
+
+The top's draw in the second closing run (commit 7833d7f) left one survivor,
+where the first closing run's draw had none::
+
+   PASS  mutants      2 of 2 items passed, 618 s
+           note: survivor 26 (all): rtl/fwd_engine/replica_queue.sv:128: u_engine1.u_contexts.retire_commit stuck at 0 in '!retire_commit', in the logic of u_engine1.u_queue.record_q
+
+In ``u_engine1`` the record of a context refused for room then loads on any
+retiring iteration while nothing is recorded, a committed one included. After
+the engine's last header ends, the record stays on a context that was never
+refused until that context is reused and commits again. While it stays, every
+other iteration must leave ``PICKS`` entries free, and a context that is then
+refused is not recorded. The fairness run missed it: its traffic is
+continuous, so the stale record is cleared within a few iterations, and its
+latency bound allows seven other contexts to hold the record first. A header
+is loaded into the lowest free context, so a stale record on context 0 is
+also harmless, because the next header takes that context and clears it.
+
+The bench's fairness run now ends with a case from reset on the next engine to
+be steered. All lanes are held while one header of 24 two-replica iterations
+fills the lane credits, both slot buffers and the queue exactly. Eight
+one-replica headers then occupy every context, and single credits let them end
+one at a time, the last two on one cycle's credits, which leaves a stale record
+on context 7 in the mutant and none in the RTL. A pair header and a paced
+stream of one-replica headers follow, with one credit every 8 cycles. Under the
+rule of the Specification, section Iteration rule, the pair is the first
+iteration refused for room, is recorded, and must be queued at its first S6
+after ``PICKS`` credits. Its last replica must therefore leave within
+
+   (``PICKS`` + ``QUEUE_DEPTH`` + 2 ``SLOT_DEPTH``) x 8 + 2 x 14 + 3 x 16 = 220 cycles
+
+of the credits' return (14 cycles for a context to reach S6 again, 16 each for
+steering, the credit path and the lane registers).
+
+========================================== ========================================= ========
+Run                                        Result                                    Time
+========================================== ========================================= ========
+bench on the RTL, ``--only bench``         15 of 15 items; the pair ends 148 cycles  188 s
+                                           after credits resume
+bench on a copy with the mutant in         fails: pair 06a3 of engine 1 not complete 2 min
+``u_engine1``                              220 cycles after credits resumed
+``--only mutants`` at the top              30 of 30 caught, 20 of 20 in control      587 s
+========================================== ========================================= ========
+
+The copy with the mutant was built outside the repository and thrown away. The
+case adds about 2,260 cycles to the fairness run (8,553 cycles in all). No
+whole sign-off run has been made with the new bench yet.
