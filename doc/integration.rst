@@ -44,7 +44,8 @@ SDC             Constraints per mode: ``func`` and ``shift``
 
 ``make LEVEL=NAME views`` writes the views of the base into
 ``build/NAME/views/`` for each level (``fwd_engine``, ``replica_arbiter`` and
-``bier_replicator``). The top's GDS holds the partitions' layouts, and its
+``bier_replicator``), and ``make views`` with no level writes those of every
+level and then the revision's. The top's GDS holds the partitions' layouts, and its
 netlist and SPEF are those of the top alone, so a flat analysis reads the
 partitions' netlists and SPEF beside them (five instances: ``u_engine0`` to
 ``u_engine3`` of ``fwd_engine`` and ``u_arbiter`` of ``replica_arbiter``). The
@@ -73,10 +74,11 @@ never both. The block has no other clock and no crossing.
 The insertion delay from ``clk`` to every flip-flop and SRAM clock pin lies in a
 window of 430 to 485 ps at SS, within the limits of 600 ps insertion and 100 ps
 skew, in both revisions. Timed flat on the closing base at SS, the sinks lie at
-446.1 to 478.1 ps (32.0 ps of skew), and their mean clock arrival, on the flow's
-extraction, is 460.4 ps at SS and 280.5 ps at FF. The header parser and the egress queue must be balanced
-to that mean, because the port budgets below count from it and are met without
-retiming.
+445.2 to 479.5 ps (34.2 ps of skew), and their mean clock arrival, on the
+sign-off extraction, is 459.0 ps at SS and 281.4 ps at FF. The 1.25 ns
+revision has the same tree and the same figures. The header parser and the
+egress queue must be balanced to that mean, because the port budgets below
+count from it and are met without retiming.
 
 Reset
 -----
@@ -185,13 +187,15 @@ Each engine         0.7%       0.29%, 0.35% (sign-off)
 Arbiter             0.7%       0.17%, 0.16% (sign-off)
 =================== ========== =============================================
 
-The figures come from the closing run of commit 724e88e. In all, the drop is
-1.74% on VDD and 1.95% on VSS. Sign-off draws each partition's whole
+The figures come from the closing run of commit 7833d7f. In all, the drop is
+1.74% on VDD and 1.95% on VSS. At 1.25 ns the engine's own drop is 0.30% and
+0.37% (the revision's run of commit 6e51d78). Sign-off draws each partition's whole
 current at one point of each of its supply straps, and reads about 4.7% at the
 top, which is listed as a fault of the sign-off command.
 
 At the workload's activity an engine takes 53.9 mW, of which 45.6 mW are its
-12 SRAMs, and the arbiter 7.3 mW (sign-off at TT, closing run). The SRAM
+12 SRAMs, and the arbiter 7.3 mW (sign-off at TT, closing run). At 1.25 ns
+the engine takes 55.3 mW. The SRAM
 figures are estimates: the kit's SRAM models have a typical view only, their
 power is taken as 2.0 mW per ``fakeram_256x128`` and 0.7 mW per
 ``fakeram7_256x32`` at full read rate, and their timing carries a 10% derate
@@ -202,11 +206,12 @@ Open items
 ----------
 
 The list of open items, each with its figure, is kept in the README's status
-and in ``signoff/pending``. For integration, note that the top's whole
-sign-off run on the closing base of commit 724e88e failed on the output slew of
-four engine pins (343 ps against 320 ps), that the layout of commit ef9cb64
-fixes it (its timing checks pass), and that the 1.25 ns revision has been
-timed at the partitions only.
+and in ``signoff/pending``. For integration, note that the sign-off command's
+drop figure at the top (4.77% and 4.61%) is listed as its own fault, and that
+the project's own analysis of the top grid stands in for it.
+The 1.25 ns revision is not signed off yet. Its partitions' runs are open only
+on the sign-off command's faults, but its top has no finished run, so its
+views must be taken as unsigned.
 
 Layers
 ------
