@@ -22,7 +22,7 @@ Verdicts
 --------
 
 =================== =============== ========= ========= ============= =========== =========
-Level               Verdict         Setup SS  Hold FF   Drop VDD/VSS  Power (TT)  Time
+Level               Verdict         Setup SS  Hold      Drop VDD/VSS  Power (TT)  Time
 =================== =============== ========= ========= ============= =========== =========
 ``fwd_engine``      SIGNOFF PASS    +163.2 ps +13.8 ps  0.29%, 0.35%  53.9 mW     26 min
 ``replica_arbiter`` SIGNOFF PASS    +318.0 ps +5.9 ps   0.17%, 0.16%  7.3 mW      56 min
