@@ -209,9 +209,9 @@ The list of open items, each with its figure, is kept in the README's status
 and in ``signoff/pending``. For integration, note that the sign-off command's
 drop figure at the top (4.77% and 4.61%) is listed as its own fault, and that
 the project's own analysis of the top grid stands in for it.
-The 1.25 ns revision is not signed off yet. Its partitions' runs are open only
-on the sign-off command's faults, but its top has no finished run, so its
-views must be taken as unsigned.
+The 1.25 ns revision's runs are open only on the sign-off command's faults, as
+the base's are. At 1.25 ns the command reads 4.89% and 4.72% at the top, with
+the partitions drawing their power at that period.
 
 Layers
 ------

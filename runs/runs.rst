@@ -63,4 +63,5 @@ ECO round 1, every level  7833d7f    all three        eco 1.25  +45.6   0       
 engine 1.25 ns sign-off 1 7833d7f    fwd_engine       sign-off  +114.7  0         +13.8      -     0         6,014      eco_round_1.rst
 engine 1.25 ns sign-off 2 6e51d78    fwd_engine       sign-off  +114.7  0         +13.8      -     0         6,014      eco_round_1.rst
 arbiter 1.25 ns sign-off  6e51d78    replica_arbiter  sign-off  +269.5  0         +5.9       -     0         7,040      eco_round_1.rst
+top 1.25 ns sign-off      6e51d78    bier_replicator  sign-off  +46.2   0         +10.6      -     0         2,017      eco_round_1.rst
 ========================= ========== ================ ========= ======= ========= ========== ===== ========= ==========================

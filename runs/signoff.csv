@@ -15,6 +15,22 @@ bier_replicator,setup_slack_ns,0.094664
 bier_replicator,synth_cells,3422
 bier_replicator,timed_endpoints,14756
 bier_replicator,wire_length_um,551870
+bier_replicator_eco,bench_cycles_per_header,1.5
+bier_replicator_eco,bench_window_end_ns,3389.1
+bier_replicator_eco,bench_window_start_ns,1394.9
+bier_replicator_eco,cell_area_um2,2016.66
+bier_replicator_eco,core_area_um2,168672
+bier_replicator_eco,die_area_um2,170555
+bier_replicator_eco,excepted_endpoints,4
+bier_replicator_eco,exceptions,6
+bier_replicator_eco,hold_slack_ns,0.010617
+bier_replicator_eco,max_delays_ns,5.625
+bier_replicator_eco,period_ns,1.25
+bier_replicator_eco,power_mw,230.622
+bier_replicator_eco,setup_slack_ns,0.046165
+bier_replicator_eco,synth_cells,3422
+bier_replicator_eco,timed_endpoints,14756
+bier_replicator_eco,wire_length_um,551870
 fwd_engine,bench_cycles_per_header,1.5
 fwd_engine,bench_window_end_ns,3389.1
 fwd_engine,bench_window_start_ns,1394.9
@@ -30,6 +46,21 @@ fwd_engine,setup_slack_ns,0.163186
 fwd_engine,synth_cells,28093
 fwd_engine,timed_endpoints,40000
 fwd_engine,wire_length_um,580370
+fwd_engine_eco,bench_cycles_per_header,1.5
+fwd_engine_eco,bench_window_end_ns,3389.1
+fwd_engine_eco,bench_window_start_ns,1394.9
+fwd_engine_eco,cell_area_um2,6013.99
+fwd_engine_eco,core_area_um2,24977.3
+fwd_engine_eco,die_area_um2,25777.4
+fwd_engine_eco,excepted_endpoints,0
+fwd_engine_eco,exceptions,2
+fwd_engine_eco,hold_slack_ns,0.013772
+fwd_engine_eco,period_ns,1.25
+fwd_engine_eco,power_mw,55.2655
+fwd_engine_eco,setup_slack_ns,0.114686
+fwd_engine_eco,synth_cells,28093
+fwd_engine_eco,timed_endpoints,40000
+fwd_engine_eco,wire_length_um,580370
 replica_arbiter,bench_cycles_per_header,1.5
 replica_arbiter,bench_window_end_ns,3389.1
 replica_arbiter,bench_window_start_ns,1394.9
@@ -45,3 +76,18 @@ replica_arbiter,setup_slack_ns,0.318001
 replica_arbiter,synth_cells,26762
 replica_arbiter,timed_endpoints,54016
 replica_arbiter,wire_length_um,492458
+replica_arbiter_eco,bench_cycles_per_header,1.5
+replica_arbiter_eco,bench_window_end_ns,3389.1
+replica_arbiter_eco,bench_window_start_ns,1394.9
+replica_arbiter_eco,cell_area_um2,7040.08
+replica_arbiter_eco,core_area_um2,12108
+replica_arbiter_eco,die_area_um2,12590.8
+replica_arbiter_eco,excepted_endpoints,0
+replica_arbiter_eco,exceptions,2
+replica_arbiter_eco,hold_slack_ns,0.005868
+replica_arbiter_eco,period_ns,1.25
+replica_arbiter_eco,power_mw,7.58363
+replica_arbiter_eco,setup_slack_ns,0.269501
+replica_arbiter_eco,synth_cells,26762
+replica_arbiter_eco,timed_endpoints,54016
+replica_arbiter_eco,wire_length_um,492458
