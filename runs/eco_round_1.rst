@@ -124,8 +124,12 @@ SLVT share, insertion and skew
 The revision has no SLVT cell at any level (0 of 189,796 placed cells). Its
 clock tree is the base's, so insertion and skew are the base's from the clock
 insertion check, 479.5 ps and 34.2 ps against 600 ps and 100 ps.
-The revision's own checks (``make eco_own_checks``) started at 19:24, after
-the top's run, and had not finished when this record was written.
+The revision's own checks (``make eco_own_checks``, after the top's run) gave
+20 passed, 0 failed and 1 skipped (utilization, a check of the base's
+floorplan). On the revision's sign-off parasitics, flat setup at 1.25 ns is
++44.6 ps at SS and flat hold +6.1 ps at FF (func), insertion 479.5 ps and skew
+34.2 ps, the SLVT share 0 of 189,796 cells, and the top grid's drop 1.481% and
+1.640% (1.785% and 2.007% in all against 2.5%).
 
 Verdict
 -------
@@ -134,8 +138,8 @@ Every level of the revision gives SIGNOFF OPEN with only the 'tool:' rows open
 (``*_eco:frozen``, ``*_eco:goals:eco_cells_changed`` and, at the top,
 ``bier_replicator_eco:ir``), and the top's ``levels`` check, which follows the
 partitions' open rows. The own checks ``eco_share`` (0 cells changed) and
-``eco_freeze`` pass at every level. The revision's own checks had not finished, so release
-1.0 is not made.
+``eco_freeze`` pass at every level, and so do the revision's own checks. Release 1.0 is not
+made yet (``signoff run --release`` has not been run).
 
 A trial round on an earlier base at 1.05 ns exercised the edit path: 140
 cells resized (125 of them to LVT) and 2 moved, 0.36% of the engine, 428 nets
