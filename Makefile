@@ -92,7 +92,7 @@ FLOW_LIB = flow/lib/flow.tcl $(LEVEL_DIR)/setup.tcl $(SDC_FILE) $(SDC_SHIFT_FILE
   $(BLOCK_FAST_LIB_FILES)
 
 .PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route fill final gds views
-.PHONY: def checks equiv abstract ci ci-flow signoff signoff_base bump_sources clean
+.PHONY: def checks equiv abstract ci ci-flow signoff signoff_base release bump_sources clean
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 scan_swap: $(BUILD)/2_2_scan_swap.odb
@@ -278,6 +278,22 @@ signoff_base:
 	done; \
 	env -u SCAN_EN_FREE scripts/own_checks.sh || failed="$$failed own_checks"; \
 	if [ -n "$$failed" ]; then echo "signoff_base failed:$$failed"; exit 1; fi
+
+# release: sign-off's release bars (nothing may be open, pending rows included) at every level of
+# both revisions, on the layouts that make signoff built, one run at a time, each in a folder of its
+# own under RELEASE_SIGNOFF so that the sign-off runs' folders stand. The revision's top is judged
+# on its partitions' release runs. A failed run is counted and the rest still run.
+RELEASE_SIGNOFF = build/signoff/release
+release:
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  env -u SCAN_EN_FREE signoff run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) \
+	    --out $(RELEASE_SIGNOFF)/$$level || failed="$$failed $$level"; \
+	done; \
+	$(foreach level,$(ECO_LEVELS),env -u SCAN_EN_FREE signoff run signoff/$(level)_eco.toml --release \
+	  -D revision=$(ECO_BUILD) $(if $(BLOCKS_$(level)),-D revision_runs=$(RELEASE_SIGNOFF)/eco) \
+	  -j $(SIGNOFF_JOBS) --out $(RELEASE_SIGNOFF)/eco/$(level) || failed="$$failed $(level)_eco";) \
+	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi
 
 # the top's supply feed points for sign-off, from its routed grid
 bump_sources: build/bier_replicator/6_final.def
