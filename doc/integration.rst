@@ -205,13 +205,30 @@ therefore an estimate, at both corners.
 Open items
 ----------
 
-The list of open items, each with its figure, is kept in the README's status
-and in ``signoff/pending``. For integration, note that the sign-off command's
-drop figure at the top (4.77% and 4.61%) is listed as its own fault, and that
-the project's own analysis of the top grid stands in for it.
-The 1.25 ns revision's runs are open only on the sign-off command's faults, as
-the base's are. At 1.25 ns the command reads 4.89% and 4.72% at the top, with
-the partitions drawing their power at that period.
+The block is not signed off. Each open item stands in ``signoff/pending`` and
+in the README's status with its figure. Those that touch integration:
+
+- Drop at the top. The sign-off command reads 4.77% and 4.61% on VDD and VSS
+  at the base and 4.89% and 4.72% at 1.25 ns, against 2.5% in all. It draws
+  each partition's whole current at the middle of each of its supply-pin
+  shapes, so its figure is mostly the partition strap between that point and
+  the nearest top via. The row is listed as the command's fault, and the
+  project's own analysis of the top grid stands in: 1.44% and 1.60% for the
+  top grid against its 1.8% share, and 1.74% and 1.95% in all, at the base
+  (1.48%, 1.64%, 1.79% and 2.01% at 1.25 ns). The chip's grid must still
+  feed the block through its M9 bumps as the Power section says.
+- The 1.25 ns revision's layout is the base's, byte for byte, at every level,
+  because the base already meets 1.25 ns. The sign-off command's ``frozen``
+  check refuses to compare a layout with itself, and the goal on edited cells
+  reads that check, so both are listed as the command's faults. The project's
+  own checks of the freeze stand in (macros and both supply nets against the
+  base, and 0 cells changed against the 4% rule).
+- Hold margins inside the block are small where the partitions meet: the
+  arbiter signs off with +5.9 ps of hold at FF, and flat timing of the whole
+  block gives +6.1 ps. At the block's own pins hold is met against minimum
+  delays of zero (Port timing).
+- The SRAM figures rest on the typical-only model (Power), so every path into
+  or out of an SRAM, and the SRAM share of the power, is an estimate.
 
 Layers
 ------
