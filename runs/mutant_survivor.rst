@@ -136,4 +136,14 @@ bench on a copy with the mutant in         fails: pair 06a3 of engine 1 not comp
 
 The copy with the mutant was built outside the repository and thrown away. The
 case adds about 2,260 cycles to the fairness run (8,553 cycles in all). No
-whole sign-off run has been made with the new bench yet.
+whole sign-off run had been made with the new bench then. The top's release
+run (``release_1_0.rst``), the first whole run with it, drew the same mutant 26
+and caught it in the fairness run. The run's ``mutants.csv`` reads::
+
+   26,all,caught,test=fairness,"rtl/fwd_engine/replica_queue.sv:128: u_engine1.u_contexts.retire_commit stuck at 0 in '!retire_commit', in the logic of u_engine1.u_queue.record_q"
+
+and its report::
+
+   PASS  mutants      2 of 2 items passed, 789 s
+   all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)

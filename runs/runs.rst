@@ -64,4 +64,10 @@ engine 1.25 ns sign-off 1 7833d7f    fwd_engine       sign-off  +114.7  0       
 engine 1.25 ns sign-off 2 6e51d78    fwd_engine       sign-off  +114.7  0         +13.8      -     0         6,014      eco_round_1.rst
 arbiter 1.25 ns sign-off  6e51d78    replica_arbiter  sign-off  +269.5  0         +5.9       -     0         7,040      eco_round_1.rst
 top 1.25 ns sign-off      6e51d78    bier_replicator  sign-off  +46.2   0         +10.6      -     0         2,017      eco_round_1.rst
+engine release            7ae09a7    fwd_engine       sign-off  +163.2  0         +13.8      -     0         6,014      release_1_0.rst
+arbiter release           7ae09a7    replica_arbiter  sign-off  +318.0  0         +5.9       -     0         7,040      release_1_0.rst
+top release               7ae09a7    bier_replicator  sign-off  +94.7   0         +10.6      -     0         2,017      release_1_0.rst
+engine 1.25 ns release    7ae09a7    fwd_engine       sign-off  +114.7  0         +13.8      -     0         6,014      release_1_0.rst
+arbiter 1.25 ns release   7ae09a7    replica_arbiter  sign-off  +269.5  0         +5.9       -     0         7,040      release_1_0.rst
+top 1.25 ns release       7ae09a7    bier_replicator  sign-off  +46.2   0         +10.6      -     0         2,017      release_1_0.rst
 ========================= ========== ================ ========= ======= ========= ========== ===== ========= ==========================
