@@ -69,6 +69,20 @@ report_checks -path_delay max -scenes func_slow -group_path_count 5 -format end 
 report_checks -path_delay min -scenes func_fast -group_path_count 5 -format end -digits 1
 file mkdir $build/reports
 report_checks -path_delay max -scenes func_slow -fields {slew cap fanout} -digits 1 > $build/reports/round_start.rpt
+
+# endpoints by class of path
+source [file dirname [info script]]/path_classes.tcl
+set path_block [ord::get_db_block]
+proc report_classes {label} {
+  foreach mode $::modes {
+    foreach corner {slow fast} {
+      foreach side {max min} {
+        report_path_classes "round $::round $label," $::level ${mode}_$corner $side
+      }
+    }
+  }
+}
+report_classes start
 if {$worst_setup >= 0 && $worst_hold >= 0} {
   puts "round $round: every mode meets the func period of $::env(CORE_PERIOD) ps at both corners, so the layout is left as it is"
   set result [open $build/unchanged w]
@@ -119,12 +133,33 @@ set round_setup_margin 10
 set round_hold_margin 10
 remove_fillers
 global_route -start_incremental
+
+# port buffers are held where the flow placed them, beside their pins, but may be resized or swapped;
+# a block output whose partition drives it late has nothing else at the top to take up the time
+set port_buffers [lmap inst [$block getInsts] {
+  expr {[string match port_buffer_* [$inst getName]] && [$inst isDoNotTouch] ? $inst : [continue]}
+}]
+foreach inst $port_buffers {
+  $inst setDoNotTouch 0
+}
+
+# SLVT only where LVT is not enough
+set slvt_cells [get_lib_cells -quiet *_ASAP7_75t_SL]
+if {[llength $slvt_cells]} {
+  set_dont_use $slvt_cells
+}
 repair_timing -setup -setup_margin $round_setup_margin -sequence size,vt_swap,buffer -skip_last_gasp
-lassign [report_scenes repaired] worst_setup worst_hold
+lassign [report_scenes "repaired without SLVT"] worst_setup worst_hold
+if {$worst_setup < 0 && [llength $slvt_cells]} {
+  unset_dont_use $slvt_cells
+  repair_timing -setup -setup_margin $round_setup_margin -sequence size,vt_swap,buffer -skip_last_gasp
+  lassign [report_scenes "repaired with SLVT"] worst_setup worst_hold
+}
 if {$worst_hold < $round_hold_margin} {
   repair_timing -hold -hold_margin $round_hold_margin
   lassign [report_scenes "hold repaired"] worst_setup worst_hold
 }
+report_classes repaired
 
 # only new and resized cells move
 foreach inst [$block getInsts] {
@@ -143,6 +178,9 @@ foreach inst [$block getInsts] {
 }
 foreach object [dict keys $held] {
   $object setDoNotTouch 0
+}
+foreach inst $port_buffers {
+  $inst setDoNotTouch 1
 }
 
 # changes by kind
