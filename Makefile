@@ -218,7 +218,7 @@ build/$(1)/6_final.gds: FORCE
 endef
 $(foreach block,$(filter-out $(HELD_BLOCKS),$(BLOCKS)),$(eval $(call block_views,$(block))))
 
-# hand-off views: one level's with LEVEL=NAME, else every level of both revisions
+# hand-off views: one level's with LEVEL=NAME, else every level of all three revisions
 # the revision's rounds read the parasitics of the base's sign-off runs, so those runs must stand first
 ifeq ($(origin LEVEL),file)
 views:
@@ -228,6 +228,7 @@ views:
 	    { echo "views: no sign-off run of $$level in $(ECO_BASE_SIGNOFF), which the revision's rounds read (make signoff)"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco1150
 else
 VIEWS = $(BUILD)/views
 views: $(BUILD)/6_final.gds $(BUILD)/abstract/$(LEVEL).lef $(BUILD)/6_final.v \
@@ -253,12 +254,15 @@ ci-flow:
 	$(MAKE) LEVEL=fwd_engine equiv
 	$(MAKE) LEVEL=fwd_engine def
 
-# every level of both revisions to its stream and sign-off, partitions first, then the project's own
+# every level of all three revisions to its stream and sign-off, partitions first, then the project's own
 # checks (scripts/signoff_all.sh says in which order, and what goes on side by side). A failed step is
 # counted and the rest still run. Sign-off and the own checks read the constraints as they stand,
 # without the layout flow's free scan enable.
 # SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv
 SIGNOFF_LEVELS = fwd_engine replica_arbiter bier_replicator
+# each sign-off run's wall time and peak memory go to this table
+SIGNOFF_RECORD ?= build/logs/signoff_runs.tsv
+MEASURE = mkdir -p $(dir $(SIGNOFF_RECORD)) && env -u SCAN_EN_FREE scripts/peak_memory.sh $(SIGNOFF_RECORD)
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 signoff:
@@ -274,25 +278,27 @@ signoff_base:
 	  || failed="$$failed final:bier_replicator"; \
 	$(MAKE) bump_sources || failed="$$failed bump_sources"; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  env -u SCAN_EN_FREE signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff:$$level"; \
+	  $(MEASURE) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff:$$level"; \
 	done; \
 	env -u SCAN_EN_FREE scripts/own_checks.sh || failed="$$failed own_checks"; \
 	if [ -n "$$failed" ]; then echo "signoff_base failed:$$failed"; exit 1; fi
 
 # release: sign-off's release bars (nothing may be open, pending rows included) at every level of
-# both revisions, on the layouts that make signoff built, one run at a time, each in a folder of its
+# all three revisions, on the layouts that make signoff built, one run at a time, each in a folder of its
 # own under RELEASE_SIGNOFF so that the sign-off runs' folders stand. The revision's top is judged
 # on its partitions' release runs. A failed run is counted and the rest still run.
 RELEASE_SIGNOFF = build/signoff/release
+# $(call release_revision,LEVEL,FOLDER CONFIG)
+release_revision = $(MEASURE) signoff run signoff/$(1)_$(word 2,$(2)).toml --release \
+  -D revision=build/$(word 1,$(2)) $(if $(BLOCKS_$(1)),-D revision_runs=$(RELEASE_SIGNOFF)/$(word 1,$(2))) \
+  -j $(SIGNOFF_JOBS) --out $(RELEASE_SIGNOFF)/$(word 1,$(2))/$(1) || failed="$$failed $(1)_$(word 2,$(2))";
 release:
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  env -u SCAN_EN_FREE signoff run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) \
+	  $(MEASURE) signoff run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) \
 	    --out $(RELEASE_SIGNOFF)/$$level || failed="$$failed $$level"; \
 	done; \
-	$(foreach level,$(ECO_LEVELS),env -u SCAN_EN_FREE signoff run signoff/$(level)_eco.toml --release \
-	  -D revision=$(ECO_BUILD) $(if $(BLOCKS_$(level)),-D revision_runs=$(RELEASE_SIGNOFF)/eco) \
-	  -j $(SIGNOFF_JOBS) --out $(RELEASE_SIGNOFF)/eco/$(level) || failed="$$failed $(level)_eco";) \
+	$(foreach revision,eco:eco eco1150:1150,$(foreach level,$(ECO_LEVELS),$(call release_revision,$(level),$(subst :, ,$(revision))))) \
 	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi
 
 # the top's supply feed points for sign-off, from its routed grid

@@ -6,6 +6,7 @@ ECO_BASE ?= build
 ECO_BASE_SIGNOFF ?= build/signoff
 ECO_SIGNOFF ?= build/signoff/eco
 ECO_PERIOD ?= 1250
+ECO_CONFIG ?= eco
 ECO_SIGNOFF_JOBS ?= 8
 ECO_LEVELS = $(BLOCKS_bier_replicator) bier_replicator
 ECO_ROUNDS_fwd_engine ?= 1
@@ -63,7 +64,7 @@ eco_signoff:
 # one level: sign-off, the 4% rule and the freeze
 eco_signoff_level:
 	@failed=""; \
-	env -u SCAN_EN_FREE signoff run signoff/$(ECO_LEVEL)_eco.toml -D revision=$(ECO_BUILD) \
+	$(MEASURE) signoff run signoff/$(ECO_LEVEL)_$(ECO_CONFIG).toml -D revision=$(ECO_BUILD) \
 	  $(if $(BLOCKS_$(ECO_LEVEL)),-D revision_runs=$(ECO_SIGNOFF)) -j $(ECO_SIGNOFF_JOBS) \
 	  $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF)/$(ECO_LEVEL) || failed="$$failed signoff"; \
 	python3 scripts/checks/eco_share.py --level $(ECO_LEVEL) --revision $(ECO_SIGNOFF)/$(ECO_LEVEL)/report.json \
@@ -85,6 +86,18 @@ eco_cases:
 	tests/cases/eco_share_over.sh $(ECO_BUILD)/cases/eco_share_over $(ECO_BASE_SIGNOFF)/fwd_engine/report.json
 	tests/cases/eco_freeze_moved_macro.sh $(ECO_BUILD)/cases/eco_freeze_moved_macro $(ECO_BUILD)/fwd_engine/6_final.def \
 	  $(MACRO_LEFS)
+
+# the 1.15 ns revision, from the same routed base, in folders of its own
+REVISION_1150 = ECO_BUILD=build/eco1150 ECO_SIGNOFF=build/signoff/eco1150 ECO_PERIOD=1150 ECO_CONFIG=1150
+.PHONY: eco1150 eco1150_signoff eco1150_own_checks
+eco1150:
+	$(MAKE) --no-print-directory $(REVISION_1150) eco
+
+eco1150_signoff:
+	$(MAKE) --no-print-directory $(REVISION_1150) eco_signoff
+
+eco1150_own_checks:
+	$(MAKE) --no-print-directory $(REVISION_1150) eco_own_checks
 
 # rounds of one level, made in its revision folder
 ifneq ($(filter $(ECO_BUILD)/%,$(BUILD)),)

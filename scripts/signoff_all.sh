@@ -1,15 +1,4 @@
 #!/usr/bin/env bash
-# make signoff: both revisions of every level, from the layout flow to sign-off and the own checks.
-#
-# Sign-off runs go one at a time, in this order: base fwd_engine, replica_arbiter, bier_replicator,
-# then the same for the 1.25 ns revision. The layout work that a later run needs goes on beside the
-# run before it: the arbiter's views and the top's final stage beside the engine's sign-off, each
-# level's ECO rounds as soon as its base sign-off has ended, and the base's own checks beside the
-# revision's later sign-offs.
-# A failed step is counted and the rest still run; the script ends with status 1 if any step failed.
-#
-# SIGNOFF_ARGS are passed to every sign-off run (--record writes runs/signoff.csv).
-# SIGNOFF_JOBS is sign-off's job count; background layout steps use THREADS each.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -18,7 +7,9 @@ SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 THREADS=${THREADS:-4}
 MAKE=${MAKE:-make}
 logs=build/logs/signoff_all
+record=build/logs/signoff_runs.tsv
 mkdir -p "$logs"
+rm -f "$record"
 
 failed=""
 started=$(date +%s)
@@ -26,7 +17,7 @@ say() {
   printf '[signoff_all %5d s] %s\n' $(($(date +%s) - started)) "$*"
 }
 
-# a step in the foreground
+# a failed step is counted and the rest still run
 step() {
   name=$1
   shift
@@ -39,7 +30,7 @@ step() {
   fi
 }
 
-# a step in the background: its output goes to a log, shown when it is collected
+# background steps log to a file, shown when collected
 declare -A pids
 background() {
   name=$1
@@ -60,20 +51,31 @@ collect() {
   done
 }
 
+# sign-off runs never see the layout flow's free scan enable, and each one's time and peak memory
+# go to the record
 signoff_base() {
-  env -u SCAN_EN_FREE signoff run signoff/$1.toml -j "$SIGNOFF_JOBS" $SIGNOFF_ARGS
+  env -u SCAN_EN_FREE scripts/peak_memory.sh "$record" signoff run signoff/$1.toml -j "$SIGNOFF_JOBS" $SIGNOFF_ARGS
 }
-eco_level() {
-  $MAKE --no-print-directory THREADS="$THREADS" ECO_LEVEL=$1 eco_level
+revision() {
+  case $1 in
+    1250) $MAKE --no-print-directory "${@:2}" ;;
+    1150) $MAKE --no-print-directory ECO_BUILD=build/eco1150 ECO_SIGNOFF=build/signoff/eco1150 ECO_PERIOD=1150 \
+            ECO_CONFIG=1150 "${@:2}" ;;
+  esac
 }
-eco_signoff_level() {
-  $MAKE --no-print-directory ECO_SIGNOFF_JOBS="$SIGNOFF_JOBS" ECO_SIGNOFF_ARGS="$SIGNOFF_ARGS" ECO_LEVEL=$1 \
-    eco_signoff_level
+rounds() {
+  revision 1250 THREADS="$THREADS" ECO_LEVEL=$1 eco_level && revision 1150 THREADS="$THREADS" ECO_LEVEL=$1 eco_level
+}
+revision_signoff() {
+  revision $1 ECO_SIGNOFF_JOBS="$SIGNOFF_JOBS" ECO_SIGNOFF_ARGS="$SIGNOFF_ARGS" SIGNOFF_RECORD="$record" \
+    ECO_LEVEL=$2 eco_signoff_level
 }
 
-# the engine to its views; the arbiter's floorplan faces the engine's pins, so the arbiter and then
-# the top follow beside the engine's sign-off
+# base engine first
 step views:fwd_engine $MAKE --no-print-directory THREADS="$THREADS" LEVEL=fwd_engine BUILD=build/fwd_engine views
+
+# the arbiter's floorplan faces the engine's pins, so the arbiter and then the top follow, beside the
+# engine's sign-off
 arbiter_and_top() {
   $MAKE --no-print-directory THREADS="$THREADS" LEVEL=replica_arbiter BUILD=build/replica_arbiter views || return 1
   $MAKE --no-print-directory THREADS="$THREADS" LEVEL=bier_replicator BUILD=build/bier_replicator ABSTRACT_STAGE=6_final \
@@ -83,24 +85,37 @@ arbiter_and_top() {
 background views:replica_arbiter,final:bier_replicator arbiter_and_top
 step signoff:fwd_engine signoff_base fwd_engine
 collect views:replica_arbiter,final:bier_replicator
-background eco:fwd_engine eco_level fwd_engine
+
+# a level's rounds of both revisions start once its base sign-off has ended, whose parasitics they read
+background rounds:fwd_engine rounds fwd_engine
 step signoff:replica_arbiter signoff_base replica_arbiter
-background eco:replica_arbiter eco_level replica_arbiter
+background rounds:replica_arbiter rounds replica_arbiter
 step signoff:bier_replicator signoff_base bier_replicator
 
-# the revision's top needs both partitions' rounds and the base top's sign-off
-# the base's own checks wait for it, so that no more than two layout steps run beside a sign-off run
-collect eco:fwd_engine eco:replica_arbiter
-background eco:bier_replicator eco_level bier_replicator
-step eco_signoff:fwd_engine eco_signoff_level fwd_engine
-collect eco:bier_replicator
+# the revisions' tops read both partitions' revision views
+collect rounds:fwd_engine rounds:replica_arbiter
+background rounds:bier_replicator rounds bier_replicator
+step signoff_1250:fwd_engine revision_signoff 1250 fwd_engine
+collect rounds:bier_replicator
+
+# own checks go beside the later sign-off runs, at most two layout steps beside one run
 background own_checks env -u SCAN_EN_FREE scripts/own_checks.sh
-step eco_signoff:replica_arbiter eco_signoff_level replica_arbiter
-step eco_signoff:bier_replicator eco_signoff_level bier_replicator
+step signoff_1250:replica_arbiter revision_signoff 1250 replica_arbiter
+step signoff_1250:bier_replicator revision_signoff 1250 bier_replicator
 collect own_checks
 cat "$logs/own_checks.log"
-step eco_own_checks $MAKE --no-print-directory eco_own_checks
+background own_checks_1250 revision 1250 eco_own_checks
+step signoff_1150:fwd_engine revision_signoff 1150 fwd_engine
+step signoff_1150:replica_arbiter revision_signoff 1150 replica_arbiter
+collect own_checks_1250
+cat "$logs/own_checks_1250.log"
+step signoff_1150:bier_replicator revision_signoff 1150 bier_replicator
 
+# the 1.15 ns revision's top grid check reads the power of its top's sign-off run
+step own_checks_1150 revision 1150 eco_own_checks
+
+say "sign-off runs, wall time and peak memory of each:"
+cat "$record"
 if [ -n "$failed" ]; then
   say "signoff failed:$failed"
   exit 1
