@@ -114,7 +114,7 @@ eco_inputs = $(call eco_run,$(1))/report.json $(addprefix $(call eco_run,$(1))/p
 
 .SECONDEXPANSION:
 .PRECIOUS: $(BUILD)/stamps/eco_round% $(BUILD)/round%/layout
-$(BUILD)/stamps/eco_round%: eco/round.tcl flow/lib/final.tcl flow/lib/extract.tcl $(FLOW_LIB) $(BLOCK_LEFS) \
+$(BUILD)/stamps/eco_round%: eco/round.tcl eco/path_classes.tcl flow/lib/final.tcl flow/lib/extract.tcl $(FLOW_LIB) $(BLOCK_LEFS) \
   $$(call eco_inputs,$$*) FORCE
 	$(call stamp,$(ECO_PERIOD) $(VT_LIST) $(FILL_CELLS) $(PHYSICAL_CELLS))
 

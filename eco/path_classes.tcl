@@ -5,9 +5,9 @@
 set engine_loop_modules {u_contexts u_encoder u_grant u_bank0 u_bank1 u_bank2 u_bank3 u_check u_merge u_clear}
 set partition_pattern {^(u_engine[0-3]|u_arbiter)/(.*)$}
 
-proc pin_cell_ref {name} {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
+# the pin objects of a path are used, since a lookup by name matches patterns over the whole design
+proc pin_cell_ref {pin} {
+  if {[string first / [get_full_name $pin]] < 0} {
     return ""
   }
   return [get_property [get_cells -of_objects $pin] ref_name]
@@ -33,10 +33,12 @@ proc inner_class {partition start end start_ref} {
 }
 
 # level is fwd_engine, replica_arbiter, bier_replicator (on the partitions' views) or flat
-proc path_class {level start end} {
+proc path_class {level start_pin end_pin} {
+  set start [get_full_name $start_pin]
+  set end [get_full_name $end_pin]
   set start_port [expr {[string first / $start] < 0}]
   set end_port [expr {[string first / $end] < 0}]
-  set start_ref [pin_cell_ref $start]
+  set start_ref [pin_cell_ref $start_pin]
   switch $level {
     fwd_engine - replica_arbiter {
       if {$start_port || $end_port} {
@@ -49,7 +51,7 @@ proc path_class {level start end} {
         return "block ports"
       }
       set start_partition [regexp {^(fwd_engine|replica_arbiter)$} $start_ref]
-      set end_partition [regexp {^(fwd_engine|replica_arbiter)$} [pin_cell_ref $end]]
+      set end_partition [regexp {^(fwd_engine|replica_arbiter)$} [pin_cell_ref $end_pin]]
       if {$start_partition && $end_partition} {
         return "top wiring between partitions"
       }
@@ -84,13 +86,21 @@ proc path_class {level start end} {
 
 # cells after the launching register, and routed wire in um where a database is loaded
 proc path_shape {path_end} {
-  set points [get_property $path_end points]
-  set start_cell [get_cells -quiet -of_objects [get_property [lindex $points 0] pin]]
+  set pins {}
+  foreach point [get_property $path_end points] {
+    if {![catch {get_property $point pin} pin]} {
+      lappend pins $pin
+    }
+  }
+  # a flat path that crosses a partition's edge gives points without pins here
+  if {![llength $pins]} {
+    return {"" ""}
+  }
+  set start_cell [get_cells -quiet -of_objects [lindex $pins 0]]
   set cells 0
   set wire 0.0
   set block [expr {[info exists ::path_block] ? $::path_block : "NULL"}]
-  foreach point $points {
-    set pin [get_property $point pin]
+  foreach pin $pins {
     if {[get_property $pin direction] ne "output"} {
       continue
     }
@@ -125,9 +135,11 @@ proc report_path_classes {prefix level scene side} {
   set path_ends [find_timing_paths -path_delay $side {*}$scene_option -group_path_count 2000 -endpoint_path_count 1 \
     -sort_by_slack]
   foreach path_end $path_ends {
-    set start [get_full_name [get_property $path_end startpoint]]
-    set end [get_full_name [get_property $path_end endpoint]]
-    set class [path_class $level $start $end]
+    set start_pin [get_property $path_end startpoint]
+    set end_pin [get_property $path_end endpoint]
+    set start [get_full_name $start_pin]
+    set end [get_full_name $end_pin]
+    set class [path_class $level $start_pin $end_pin]
     set slack [get_property $path_end slack]
     if {![dict exists $classes $class]} {
       dict set classes $class [list 0 $slack $start $end $path_end]
@@ -145,8 +157,9 @@ proc report_path_classes {prefix level scene side} {
     }
     lassign [dict get $classes $class] failing slack start end path_end
     lassign [path_shape $path_end] cells wire
-    puts [format "%s %s %s, %s: %d failing, worst %.1f ps from %s to %s, %d cells%s" $prefix $scene $check $class \
-      $failing $slack $start $end $cells [expr {$wire eq "" ? "" : ", $wire"}]]
+    set shape [expr {$cells eq "" ? "cells not counted" : "$cells cells"}]
+    puts [format "%s %s %s, %s: %d failing, worst %.1f ps from %s to %s, %s%s" $prefix $scene $check $class \
+      $failing $slack $start $end $shape [expr {$wire eq "" ? "" : ", $wire"}]]
   }
   set bound [expr {$total == [llength $path_ends] && $total > 0 ? "at least " : ""}]
   puts [format "%s %s %s: %s%d failing endpoints in all" $prefix $scene $check $bound $total]

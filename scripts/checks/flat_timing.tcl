@@ -19,6 +19,12 @@ foreach {item side} {setup max hold min} {
   }
 }
 
+# endpoints by class of path, as the ECO rounds give them
+source [file dirname [info script]]/../../eco/path_classes.tcl
+foreach side {max min} {
+  report_path_classes "data: $mode $::env(CHECK_CORNER)" flat "" $side
+}
+
 if {[info exists ::env(CHECK_REPORT)]} {
   file mkdir [file dirname $::env(CHECK_REPORT)]
   report_checks -path_delay max -group_path_count 20 -format end > $::env(CHECK_REPORT)
