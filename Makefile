@@ -191,7 +191,9 @@ equiv: $(BUILD)/$(EQUIV_STAGE)_equiv.v $(BUILD)/1_synth.v
 # block abstract: LEF and one timing view a corner, each corner in a session of its own
 # the top is built from the routed partitions; ABSTRACT_STAGE=3_3_place serves early work at the top
 ABSTRACT_STAGE ?= 6_final
-abstract_parasitics = $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(foreach corner,$(CORNERS),$(BUILD)/6_final_$(corner).spef))
+# ABSTRACT_PARASITICS names a sign-off run's parasitics folder, read in place of the flow's
+abstract_parasitics = $(if $(ABSTRACT_PARASITICS),$(addprefix $(ABSTRACT_PARASITICS)/,SS.spef FF.spef TT.spef),\
+  $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(foreach corner,$(CORNERS),$(BUILD)/6_final_$(corner).spef)))
 abstract: $(foreach corner,$(CORNERS),$(BUILD)/abstract/$(LEVEL)_$(corner).lib) $(BUILD)/abstract/$(LEVEL).lef
 
 $(BUILD)/stamps/abstract: $(BUILD)/$(ABSTRACT_STAGE).odb $(abstract_parasitics) flow/lib/abstract.tcl $(FLOW_LIB) FORCE
@@ -203,7 +205,8 @@ $(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/stamps/abstract
 
 $(BUILD)/abstract/$(LEVEL)_%.lib: $(BUILD)/stamps/abstract
 	@mkdir -p $(@D)
-	ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEW=$* BLOCK_VIEW=1 LIB_FILES="$(call corner_libs,$(corner_code_$*))" \
+	ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_PARASITICS=$(ABSTRACT_PARASITICS) VIEW=$* BLOCK_VIEW=1 \
+	  LIB_FILES="$(call corner_libs,$(corner_code_$*))" \
 	  $(RUN_LAYOUT) -log $(BUILD)/logs/abstract_$*.log flow/lib/abstract.tcl
 
 # partition views for the top

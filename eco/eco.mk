@@ -49,7 +49,16 @@ eco_level:
 	  held="-o $(ECO_BUILD)/$(ECO_LEVEL)/6_final.gds"; \
 	  echo "$(ECO_LEVEL): the base's stream"; \
 	fi; \
-	$(call eco_make,$(ECO_LEVEL)) $(call eco_held,$(ECO_LEVEL)) $$held views final
+	parasitics=""; \
+	if [ "$(ECO_VIEWS_FROM_SIGNOFF)" = 1 ] && [ -n "$(filter $(ECO_LEVEL),$(BLOCKS_bier_replicator))" ]; then \
+	  run=$(ECO_SIGNOFF)/$(ECO_LEVEL); \
+	  [ "$$(head -n 1 $(ECO_BUILD)/$(ECO_LEVEL)/layout)" = "$(ECO_BASE)/$(ECO_LEVEL)" ] && run=$(ECO_BASE_SIGNOFF)/$(ECO_LEVEL); \
+	  grep -q "\"$$(sed -n 2p $(ECO_BUILD)/$(ECO_LEVEL)/layout)\"" $$run/report.json || \
+	    { echo "$(ECO_LEVEL): the sign-off run in $$run did not read the revision's DEF, whose views take its parasitics"; exit 1; }; \
+	  parasitics=$$run/parasitics; \
+	  echo "$(ECO_LEVEL): views from the parasitics of $$run"; \
+	fi; \
+	$(call eco_make,$(ECO_LEVEL)) $(call eco_held,$(ECO_LEVEL)) $$held ABSTRACT_PARASITICS=$$parasitics views final
 
 # sign-off of every level of the revision, its own checks, the 4% rule and the freeze of macros and
 # grid; a failed step is counted and the rest still run
@@ -88,7 +97,11 @@ eco_cases:
 	  $(MACRO_LEFS)
 
 # the 1.15 ns revision, from the same routed base, in folders of its own
-REVISION_1150 = ECO_BUILD=build/eco1150 ECO_SIGNOFF=build/signoff/eco1150 ECO_PERIOD=1150 ECO_CONFIG=1150
+# its partitions' timing views take the parasitics of the sign-off run that read their layout: the
+# flow's own extraction put the engine's internal paths 16 ps slower than sign-off's, 2 ps over
+# 1.15 ns in the views' minimum period, where sign-off of the engine itself meets by 14 ps
+REVISION_1150 = ECO_BUILD=build/eco1150 ECO_SIGNOFF=build/signoff/eco1150 ECO_PERIOD=1150 ECO_CONFIG=1150 \
+  ECO_VIEWS_FROM_SIGNOFF=1
 .PHONY: eco1150 eco1150_signoff eco1150_own_checks
 eco1150:
 	$(MAKE) --no-print-directory $(REVISION_1150) eco

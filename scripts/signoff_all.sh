@@ -60,7 +60,7 @@ revision() {
   case $1 in
     1250) $MAKE --no-print-directory "${@:2}" ;;
     1150) $MAKE --no-print-directory ECO_BUILD=build/eco1150 ECO_SIGNOFF=build/signoff/eco1150 ECO_PERIOD=1150 \
-            ECO_CONFIG=1150 "${@:2}" ;;
+            ECO_CONFIG=1150 ECO_VIEWS_FROM_SIGNOFF=1 "${@:2}" ;;
   esac
 }
 rounds() {

@@ -30,7 +30,11 @@ if {[regexp {^[4-6]_} $stage]} {
 }
 read_libraries
 read_db $build/$stage.odb
-if {$stage eq "6_final"} {
+# a revision may take the parasitics of the sign-off run that read its layout, so that its views
+# time the partition as sign-off does
+if {[info exists ::env(ABSTRACT_PARASITICS)] && $::env(ABSTRACT_PARASITICS) ne ""} {
+  read_spef $::env(ABSTRACT_PARASITICS)/[dict get {slow SS fast FF typical TT} $view].spef
+} elseif {$stage eq "6_final"} {
   read_spef $build/6_final_$view.spef
 }
 read_constraints $constraints
