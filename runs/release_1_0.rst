@@ -82,6 +82,39 @@ and every level of the 1.25 ns revision fail on the sign-off command's
 faults alone (with the revision top's ``levels``, which follows them). Such
 faults stay listed with their figures and the own checks that stand in, and
 the release goes on from the routed layouts. The block is therefore released as 1.0 unsigned, with those items
-open, as the README says. The tag ``v1.0`` is on the commit that adds this
-record, which differs from commit 7ae09a7 only in ``runs/``, ``doc/``, the
-README and the wording of a row of ``signoff/pending``.
+open, as the README says. Release 1.0 is commit 53c20be, the commit that adds
+this record, which differs from commit 7ae09a7 only in ``runs/``, ``doc/``,
+the README and the wording of a row of ``signoff/pending``. A tag ``v1.0``
+was made on it in the working repository but did not travel with the landing,
+so releases are named by their commits.
+
+Worst paths
+-----------
+
+The worst setup path at SS and hold path at FF in functional mode of each
+release run, from its ``timing/func/SS/setup.rpt`` and
+``timing/func/FF/hold.rpt``. Cells are counted from the launching register's
+output to the capturing pin, and a partition counts as one cell at the top.
+
+=================== ======== ====== ========= ================================================ ========
+Level               Revision Check  Slack     Startpoint to endpoint                           Cells
+=================== ======== ====== ========= ================================================ ========
+``fwd_engine``      1.30 ns  setup  +163.2 ps ``u_contexts.issue_residual_q[184]`` to          14
+                                              ``u_encoder.pick_position_q[2]``
+``fwd_engine``      1.30 ns  hold   +13.8 ps  ``u_contexts.g_context[2].handle_q[7]`` to       1
+                                              ``u_contexts.g_context[3].si_q[7]`` (scan)
+``replica_arbiter`` 1.30 ns  setup  +318.0 ps ``g_buffer[1].read_ptr_q[1]`` to                 27
+                                              ``replica_ptr_q[1]``
+``replica_arbiter`` 1.30 ns  hold   +6.0 ps   ``g_buffer[1].g_entry[1].data_q[115]`` to        1
+                                              ``g_buffer[1].g_entry[0].data_q[33]`` (scan)
+``bier_replicator`` 1.30 ns  setup  +94.7 ps  ``head_link_q`` to ``free_count_q[0][3]``,       24
+                                              through four ``FAx1`` cells
+``bier_replicator`` 1.30 ns  hold   +10.6 ps  ``g_skid[0].data_q[64]`` to                      1
+                                              ``g_skid[1].data_q[64]`` (scan)
+``fwd_engine``      1.25 ns  setup  +114.7 ps the base's path above                            14
+``replica_arbiter`` 1.25 ns  setup  +269.5 ps the base's path above                            27
+``bier_replicator`` 1.25 ns  setup  +46.2 ps  the base's path above                            24
+=================== ======== ====== ========= ================================================ ========
+
+The hold paths of the 1.25 ns revision are the base's, with the same slack,
+since the layouts are the base's and hold uncertainty is 10 ps in both.
