@@ -10,21 +10,33 @@ given in the Interface.
 Revisions
 ---------
 
-Two revisions are delivered from one routed base. The second is made by timing
-ECO rounds on the first, so its outline, pins, macro placement, power grid,
-clock-tree structure and netlist function are those of the base. Only standard
-cells are resized, swapped in Vt, buffered or moved.
+Three revisions are delivered from one routed base. The second and third are
+made by timing ECO rounds on the base, each on its own copy, so their outline,
+pins, macro placement, power grid, clock-tree structure and netlist function
+are those of the base. Only standard cells are resized, swapped in Vt,
+buffered or moved.
 
-=========== ========= ========== ===============================================
-Revision    Period    Frequency  Database
-=========== ========= ========== ===============================================
-Base        1.30 ns   770 MHz    Routed base, for the first line-card release
-ECO         1.25 ns   800 MHz    Base with the ECO rounds, for the second stepping
-=========== ========= ========== ===============================================
+=========== ========= ========== ======= ==================================================
+Revision    Period    Frequency  Release Database
+=========== ========= ========== ======= ==================================================
+Base        1.30 ns   770 MHz    1.0     Routed base, for the first line-card release
+ECO         1.25 ns   800 MHz    1.0     Base with the ECO rounds at 1.25 ns, for the
+                                         second stepping
+ECO 1.15    1.15 ns   870 MHz    1.1     Base with the ECO rounds at 1.15 ns
+=========== ========= ========== ======= ==================================================
 
-The abstract (outline, pins and blockages) is the same for both revisions. The
+The abstract (outline, pins and blockages) is the same for every revision. The
 timing views, netlist, parasitics and GDS differ, and the views of one revision
-must not be mixed with those of the other.
+must not be mixed with those of another.
+
+The 1.25 ns revision is the base at every level, because the base already
+meets 1.25 ns. In the 1.15 ns revision the partitions are the base's, and the
+top differs from the base in 16 resized standard cells (11 swapped from RVT
+to LVT, 2 swapped and enlarged, 3 enlarged, a port buffer among them) and the
+wires of their 51 nets. Its partitions' timing views are written on the
+sign-off extraction of their layouts, where those of the other revisions are
+written on the flow's own extraction, which times the engine's internal paths
+about 16 ps slower.
 
 Views
 -----
@@ -50,6 +62,7 @@ netlist and SPEF are those of the top alone, so a flat analysis reads the
 partitions' netlists and SPEF beside them (five instances: ``u_engine0`` to
 ``u_engine3`` of ``fwd_engine`` and ``u_arbiter`` of ``replica_arbiter``). The
 1.25 ns revision's views are written by ``make eco`` into ``build/eco/NAME/``
+and the 1.15 ns revision's by ``make eco1150`` into ``build/eco1150/NAME/``,
 with the same names. Each Liberty view is written in a session of its own
 corner, from constraints without driving cells, so that the chip's own cells
 drive the pins and the fast view carries the fast corner's delays.
@@ -76,7 +89,8 @@ window of 430 to 485 ps at SS, within the limits of 600 ps insertion and 100 ps
 skew, in both revisions. Timed flat on the closing base at SS, the sinks lie at
 445.2 to 479.5 ps (34.2 ps of skew), and their mean clock arrival, on the
 sign-off extraction, is 459.0 ps at SS and 281.4 ps at FF. The 1.25 ns
-revision has the same tree and the same figures. The header parser and the
+and 1.15 ns revisions have the same tree and the same figures, since no round
+touches a clock net or a clock cell. The header parser and the
 egress queue must be balanced to that mean, because the port budgets below
 count from it and are met without retiming.
 
@@ -104,15 +118,15 @@ block's sinks, which the neighbors share because they are balanced to the same
 figure. The share given is the neighbor's. The block's inside figures are
 derived in the Specification, section Timing budgets.
 
-================================================= ==== ===== ======== ========
-Ports                                             Dir  Share 1.30 ns  1.25 ns
-================================================= ==== ===== ======== ========
-``hdr_valid``, ``hdr_cfg``, ``hdr_data``          in   45%   585 ps   563 ps
-``hdr_ready``                                     out  50%   650 ps   625 ps
-``rep0_credit`` to ``rep3_credit``                in   40%   520 ps   500 ps
-``rep0_valid`` to ``rep3_valid``                  out  50%   650 ps   625 ps
-``rep0_data`` to ``rep3_data``                    out  50%   650 ps   625 ps
-================================================= ==== ===== ======== ========
+================================================= ==== ===== ======== ======== ========
+Ports                                             Dir  Share 1.30 ns  1.25 ns  1.15 ns
+================================================= ==== ===== ======== ======== ========
+``hdr_valid``, ``hdr_cfg``, ``hdr_data``          in   45%   585 ps   563 ps   517.5 ps
+``hdr_ready``                                     out  50%   650 ps   625 ps   575 ps
+``rep0_credit`` to ``rep3_credit``                in   40%   520 ps   500 ps   460 ps
+``rep0_valid`` to ``rep3_valid``                  out  50%   650 ps   625 ps   575 ps
+``rep0_data`` to ``rep3_data``                    out  50%   650 ps   625 ps   575 ps
+================================================= ==== ===== ======== ======== ========
 
 For an input, the share is the latest arrival at the block pin after the mean
 clock arrival. For an output, it is what the receiver needs after the pin,
