@@ -160,11 +160,10 @@ the goals 7 of 7, with ``eco_cells_changed`` at 16. ``levels`` is open because
 the partitions' runs are open on their 'tool:' rows. Clock latency at the
 engine was 278 ps with 32.9 ps of skew (engine run).
 
-Not read: the revision's own checks ran after the top's run
-(``make eco1150_own_checks``), but their log was lost with the build folder
-when the machine was replaced, before it was read. The top grid's drop at the
-power of the workload run at 1.15 ns, its split, flat timing, insertion and
-skew, the SLVT share, the 4% rule and the freeze are therefore not recorded
-for this revision yet. A clean ``make signoff`` of commit 732217b, which runs
-them, was started again and had not reached the 1.15 ns revision when this
-record was written.
+The revision's own checks of this commit were not read: their log was lost
+with the build folder when the machine was replaced. They were read on commit
+eb7e997, whose rounds and sign-off runs gave the same figures as those above
+(``closing_run_4.rst``): flat setup +6.3 ps and hold +6.1 ps, insertion
+479.5 ps and skew 34.2 ps, 0% SLVT, 16 cells changed at the top (0.09%), no
+macro or supply net changed, and the top grid's drop at 1.563% on VDD and
+1.730% on VSS against 1.8%, 1.894% and 2.129% in all against 2.5%.

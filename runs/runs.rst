@@ -70,4 +70,15 @@ top release               7ae09a7    bier_replicator  sign-off  +94.7   0       
 engine 1.25 ns release    7ae09a7    fwd_engine       sign-off  +114.7  0         +13.8      -     0         6,014      release_1_0.rst
 arbiter 1.25 ns release   7ae09a7    replica_arbiter  sign-off  +269.5  0         +5.9       -     0         7,040      release_1_0.rst
 top 1.25 ns release       7ae09a7    bier_replicator  sign-off  +46.2   0         +10.6      -     0         2,017      release_1_0.rst
+engine 1.15 ns sign-off 1 732217b    fwd_engine       sign-off  +17.7   0         +13.8      -     0         6,014      eco_1150_round_1.rst
+arbiter 1.15 sign-off 1   732217b    replica_arbiter  sign-off  +172.5  0         +5.9       -     0         7,040      eco_1150_round_1.rst
+top 1.15 ns sign-off 1    732217b    bier_replicator  sign-off  +6.7    0         +10.6      -     0         -          eco_1150_round_1.rst
+engine sign-off 8         eb7e997    fwd_engine       sign-off  +163.2  0         +13.8      -     0         6,014      closing_run_4.rst
+arbiter sign-off 5        eb7e997    replica_arbiter  sign-off  +318.0  0         +5.9       -     0         7,040      closing_run_4.rst
+top sign-off 5            eb7e997    bier_replicator  sign-off  +94.7   0         +10.6      -     0         2,017      closing_run_4.rst
+ECO 1.15 round 1, top     eb7e997    bier_replicator  eco 1.15  -51.4   -195.2    +10.6      -     -         -          closing_run_4.rst
+                                                                (start)
+engine 1.15 ns sign-off 2 eb7e997    fwd_engine       sign-off  +17.7   0         +13.8      -     0         6,014      closing_run_4.rst
+arbiter 1.15 sign-off 2   eb7e997    replica_arbiter  sign-off  +172.5  0         +5.9       -     0         7,040      closing_run_4.rst
+top 1.15 ns sign-off 2    eb7e997    bier_replicator  sign-off  +6.7    0         +10.6      -     0         2,017      closing_run_4.rst
 ========================= ========== ================ ========= ======= ========= ========== ===== ========= ==========================
