@@ -203,13 +203,18 @@ Arbiter             0.7%       0.17%, 0.16% (sign-off)
 
 The figures come from the closing run of commit 7833d7f. In all, the drop is
 1.74% on VDD and 1.95% on VSS. At 1.25 ns the engine's own drop is 0.30% and
-0.37% (the revision's run of commit 6e51d78). Sign-off draws each partition's whole
+0.37% (the revision's run of commit 6e51d78). At 1.15 ns, where the engines
+draw more current and the grid is the same, the engine's own drop is 0.33%
+and 0.40%, the arbiter's 0.19% and 0.18%, the top grid's 1.56% and 1.73%
+against its 1.8% share, and the drop in all 1.89% and 2.13% (fourth closing run, commit
+eb7e997). The top grid keeps less than 0.1% of its share at 1.15 ns. Sign-off draws each partition's whole
 current at one point of each of its supply straps, and reads about 4.7% at the
 top, which is listed as a fault of the sign-off command.
 
 At the workload's activity an engine takes 53.9 mW, of which 45.6 mW are its
 12 SRAMs, and the arbiter 7.3 mW (sign-off at TT, closing run). At 1.25 ns
-the engine takes 55.3 mW. The SRAM
+the engine takes 55.3 mW, and at 1.15 ns 58.3 mW, with the arbiter at 8.24 mW
+and the whole block at 243.6 mW. The SRAM
 figures are estimates: the kit's SRAM models have a typical view only, their
 power is taken as 2.0 mW per ``fakeram_256x128`` and 0.7 mW per
 ``fakeram7_256x32`` at full read rate, and their timing carries a 10% derate
@@ -237,6 +242,13 @@ in the README's status with its figure. Those that touch integration:
   reads that check, so both are listed as the command's faults. The project's
   own checks of the freeze stand in (macros and both supply nets against the
   base, and 0 cells changed against the 4% rule).
+- The 1.15 ns revision (release 1.1) keeps the base's partitions byte for
+  byte, so ``frozen`` and the goal on edited cells are the command's faults
+  at its engine and arbiter, as at 1.25 ns. Its top, where the round resized
+  16 cells, passed ``frozen``. The drop at the top is the tightest figure of
+  the revision: 1.73% on VSS against the top grid's 1.8%, by the own check.
+  ``make release`` has not been run for release 1.1, so its release bars
+  have not been judged.
 - Hold margins inside the block are small where the partitions meet: the
   arbiter signs off with +5.9 ps of hold at FF, and flat timing of the whole
   block gives +6.1 ps. At the block's own pins hold is met against minimum
