@@ -117,8 +117,15 @@ that run had written its parasitics and power: 19 passed, 1 skipped and 1
 failed, ``ir_split``, which could not run because the top's sign-off report
 did not yet exist. The same check, run on that analysis once the report
 stood, passed. The whole own checks of the revision, started after the top's run as
-``scripts/signoff_all.sh`` orders them, had passed scan shift and its two
-cases and had not ended when this record was written. Figures, in ps unless given otherwise:
+``scripts/signoff_all.sh`` orders them, then gave 18 passed, 2 failed and 1
+skipped: ``top_grid_ir`` could not run (exit 135, SIGBUS), because its VSS
+session crashed right after reading the technology LEF while its VDD session
+passed at 1.563%, and ``ir_split`` could not run without it. Every other
+check and case passed with the figures below. The crash was not explained; the
+two sessions of the check, run once more with the own checks' commands on the
+same files in a folder of their own, passed with the figures below (1.563%
+and 1.730%, then 2.129% in all). The whole own checks of the revision, with
+the crash understood, are open. Figures, in ps unless given otherwise:
 
 =============================== ===============================================
 Check                           1.15 ns revision
@@ -152,7 +159,8 @@ Check                           1.15 ns revision
 =============================== ===============================================
 
 The top grid keeps 0.07% of its 1.8% share on VSS at 1.15 ns, and the grid
-is frozen in this revision.
+is frozen in this revision. The figures of ``top_grid_ir`` and ``ir_split``
+above come from the earlier run and the rerun, both on the files of this run.
 
 Time
 ----
