@@ -4,8 +4,9 @@ Design Review
 The architecture was reviewed before design work. Concrete cases were worked
 through it step by step, and only faults that could be shown with a failing
 case were reported. Findings R10 to R12 came from a second reading of the
-architecture against the requirements, and R13 from the testbench's fairness
-run after the R10 fix. Every finding below was
+architecture against the requirements, R13 from the testbench's fairness
+run after the R10 fix, and R14 and R15 from directed cases worked through the
+RTL after the base was signed off. Every finding below was
 fixed, and the fixes are part of the Specification. Where a row says that a
 test failed before its fix, the test was run on the RTL as it stood before the
 change.
@@ -179,3 +180,30 @@ change.
      - ``+test=fairness`` (completion bound on every header), and an RTL
        assertion that a replica at a buffer head is granted before eight grants
        to other buffers.
+   * - R14
+     - Lane 0 stalled with four readbacks of engine 0 in its slot 0 buffer.
+       The fifth read's readback left the engine on slot 1, the first left
+       lane 0 and slot 0 reopened, and a sixth read of the same entry, after a
+       write, went on slot 0. The arbiter takes an engine's slot 0 head first,
+       so the sixth readback (new entry) left before the fifth (old entry)
+       under the same tag.
+     - high
+     - An engine sends readbacks on slot 0 alone, so one engine's readbacks
+       stay in one ordered buffer.
+     - ``+test=reads``, whose last two cases (table and status reads) failed
+       before the fix, as did ``+test=random +seed=1``, and a lane 0 monitor in
+       the testbench that fails any readback of an engine that leaves ahead of
+       an earlier read's.
+   * - R15
+     - A lone header with 16 bits in one bank made one pick per iteration, and
+       a write to another row of that bank every 7 cycles landed on its S2 at
+       every iteration. The write won the bank each time, and the header made
+       no iteration until the writes stopped.
+     - high
+     - A context whose pick lost its bank to a configuration access is
+       favored at its next S2, where an access waits one cycle, so no context
+       loses to configuration twice in a row.
+     - ``+test=conflicts``, whose last cases sweep write periods 7 and 8 over
+       every phase with a completion bound of 256 cycles (period 7 at phase 0
+       failed before the fix) and load every context of every engine against
+       writes whose phase moves.

@@ -264,9 +264,15 @@ Write and lookup of one entry     Every lookup of a header that arrives after th
                                   old or the new entry, lookup by lookup, and always a whole
                                   entry, because mask, neighbor, valid and parity are stored in
                                   one cycle.
-Configuration access and a pick   In the same bank the configuration access wins. The pick stays
-                                  in the residual and is looked up in a later iteration. A
-                                  configuration return never enters a lookup.
+Configuration access and a pick   A write or table read takes bank address[1:0] for one cycle. A
+                                  status read takes no bank. In the same bank the configuration
+                                  access wins, and the pick stays in the residual and is looked
+                                  up in a later iteration. A context that lost a bank in this way
+                                  wins at its next iteration: an access that meets that
+                                  iteration's grant waits one cycle. No context therefore loses a
+                                  bank to configuration in two iterations in a row, whatever the
+                                  rate and phase of the operations. A configuration return never
+                                  enters a lookup.
 Read after a write                Returns the written entry, in any engine.
 Write after a read                The read returns the old entry.
 Readback and replica on lane 0    While a readback waits at the head of an arbiter buffer, no
@@ -274,6 +280,7 @@ Readback and replica on lane 0    While a readback waits at the head of an arbit
                                   lane 0 credit that no other waiting readback takes. Readbacks
                                   of several engines take lane 0 in turn. A readback leaves its
                                   engine behind that engine's older replicas.
+Reads to one engine               The readbacks leave lane 0 in the order of the reads.
 Reads to two different engines    The readbacks may leave lane 0 in either order. The tag tells
                                   them apart.
 Beat in the last ready cycle      Accepted like any other. A two-entry skid buffer holds it, so

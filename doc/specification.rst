@@ -144,7 +144,10 @@ quarter order, so at ``PICKS`` = 4 each non-empty quarter gives one pick.
 
 Pick ``p`` belongs to bank ``p[1:0]`` and reads SRAM row ``{set, p[7:2]}``.
 In each bank a configuration access wins first, and then the pick of the lowest
-quarter. A granted flag per bank travels with the return. A return whose pick was
+quarter. A context whose pick lost its bank to a configuration access is
+favored at its next S2. In that cycle no configuration access takes a bank, and
+an access that meets it waits one cycle, so no context loses a bank to
+configuration in two iterations in a row. A granted flag per bank travels with the return. A return whose pick was
 not granted is ignored, whether the bank was idle or taken by a configuration
 access, because an idle bank returns unknown data and a configuration return
 belongs only to the readback register. A pick that is not granted stays in the
@@ -187,9 +190,13 @@ drained, and the record is then cleared. Only one context is recorded at a time,
 and reset clears the record.
 
 An iteration that is not repeated clears at least one bit unless a
-configuration access took the one bank of all its picks. A configuration access
-holds a bank for one cycle and operations come one at a time, so each context
-ends once its replicas can drain.
+configuration access took the one bank of all its picks, and the next iteration
+of that context is favored and loses no bank. A context that is not held back
+for queue room therefore clears at least one bit in every two iterations,
+whatever the rate and phase of the configuration operations, so each context
+ends once its replicas can drain. A waiting access waits only while favored
+contexts reach S2, and each of the eight contexts is favored at most once for
+each access that took a bank from it, so an access waits at most eight cycles.
 
 Replica queue and credit link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -203,7 +210,10 @@ as an iteration (section Iteration rule).
 The credit link to the arbiter has two independent slots. The engine keeps one
 credit counter per slot, set to ``SLOT_DEPTH`` (4) at reset. Each cycle the
 oldest beat leaves on a slot that has credit, slot 0 first, and the next oldest
-leaves on the other slot if it has credit. ``rep_credit[s]`` high returns one
+leaves on the other slot if it has credit. A readback leaves only on slot 0 and
+waits for its credit, and replicas behind it wait too, because the queue sends
+in order. The arbiter keeps each slot's beats in order, so the readbacks of
+one engine leave lane 0 in the order of its reads. ``rep_credit[s]`` high returns one
 credit of slot ``s``. The arbiter buffer of each slot holds ``SLOT_DEPTH`` beats,
 so it never overflows.
 
@@ -212,13 +222,16 @@ Configuration path
 
 An engine takes one configuration operation at a time, and the top never sends a
 second before the first is acknowledged. A write or error-injection write takes
-its bank ``address[1:0]`` at S2, ahead of the picks, and writes row
+its bank ``address[1:0]`` in the cycle after its beat is captured, ahead of the
+picks of the context at S2, unless that context is favored (section Iteration
+rule). The access then waits one cycle, and the capture register holds the beat
+until the access is made. The write row
 ``{address[9:8], address[7:2]}`` of all three macros of that bank in one cycle.
 The word written is ``{14'b0, parity, valid, neighbor}``, with the parity that
 the top placed in bits 287:279 of the beat. ``cfg_done`` is pulsed after the
 write.
 
-A read takes its bank at S2 in the same way, and its return goes only to the
+A read takes its bank in the same way, and its return goes only to the
 readback register, where bits 31:18 of the word are replaced by the tag. A
 status read builds the status readback from its counters and the top's fields
 in ``in_data[35:0]``. Either readback then enters the replica queue, and
@@ -356,7 +369,8 @@ lasts. A readback may leave only on lane 0 and takes lane 0 ahead
 of replicas. While a readback waits at the head of any buffer, replicas use
 lanes 1 to 3 only, so the readback leaves with the next lane 0 credit. Waiting
 readbacks of several engines take lane 0 in turn, starting after the engine
-whose readback left last. A rule that only let a readback win lane 0 when
+whose readback left last. Within an engine the slot 0 head goes first. An engine
+sends readbacks on slot 0 alone, so they leave in the order of its reads. A rule that only let a readback win lane 0 when
 offered in the same cycle could leave it waiting forever, because round robin
 gives lane 0 to another engine each time it frees.
 

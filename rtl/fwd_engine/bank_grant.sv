@@ -4,6 +4,8 @@ module bank_grant
   input  logic                                clk,
   input  logic                                rst_q,
 
+  input  logic                                issue_valid_q,
+  input  logic [CONTEXTS-1:0]                 issue_context_q,
   input  logic                                grant_valid_q,
   input  logic [CONTEXTS-1:0]                 grant_context_q,
   input  logic [SET_W-1:0]                    grant_set_q,
@@ -19,6 +21,7 @@ module bank_grant
   input  logic [TABLE_ADDR_W-1:0]             cfg_address,
   input  logic [BITSTRING_W-1:0]              cfg_mask,
   input  logic [STORED_W-1:0]                 cfg_word,
+  output logic                                cfg_wait,
 
   output logic [BANKS-1:0]                    ram_ce,
   output logic [BANKS-1:0]                    ram_we,
@@ -33,6 +36,9 @@ module bank_grant
   output logic [BANKS-1:0][OFFSET_W-1:0]      bank_offset_q
 );
 
+  logic [CONTEXTS-1:0]            lost_q;
+  logic                           favored_q;
+  logic [BANKS-1:0]               bank_request;
   logic [BANKS-1:0]               cfg_hit;
   logic [BANKS-1:0][PICKS-1:0]    request;
   logic [BANKS-1:0][PICKS-1:0]    grant;
@@ -40,14 +46,41 @@ module bank_grant
   logic [BANKS-1:0][PICK_W-1:0]   bank_pick;
   logic [BANKS-1:0][OFFSET_W-1:0] bank_offset;
 
+  // a context that lost a bank to a configuration access is favored at its next s2, where an
+  // access waits a cycle, so no context loses to configuration twice in a row, whatever the
+  // accesses' period. The wait does not look at the picks, to keep them off the address path.
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      lost_q <= '0;
+      favored_q <= 1'b0;
+    end else begin
+      favored_q <= issue_valid_q && (lost_q & issue_context_q) != '0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (grant_valid_q && grant_context_q[c]) begin
+          lost_q[c] <= (bank_request & cfg_hit) != '0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < PICKS; j++) begin
+        request[b][j] = pick_valid_q[j] && pick_position_q[j][BANK_W-1:0] == BANK_W'(b);
+      end
+      bank_request[b] = |request[b];
+    end
+  end
+
+  assign cfg_wait = cfg_access && favored_q;
+
   // configuration first, then the lowest pick
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      cfg_hit[b] = cfg_access && cfg_bank == BANK_W'(b);
+      cfg_hit[b] = cfg_access && !cfg_wait && cfg_bank == BANK_W'(b);
       bank_pick[b] = '0;
       bank_offset[b] = '0;
       for (int j = 0; j < PICKS; j++) begin
-        request[b][j] = pick_valid_q[j] && pick_position_q[j][BANK_W-1:0] == BANK_W'(b);
         grant[b][j] = request[b][j] && !cfg_hit[b];
         for (int i = 0; i < j; i++) begin
           grant[b][j] = grant[b][j] && !request[b][i];

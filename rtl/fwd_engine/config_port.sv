@@ -16,6 +16,7 @@ module config_port
   output logic [BITSTRING_W-1:0]              cfg_mask,
   output logic [STORED_W-1:0]                 cfg_word,
   output logic                                cfg_hold,
+  input  logic                                cfg_wait,
 
   input  logic [BANKS-1:0][BITSTRING_W-1:0]   return_mask_q,
   input  logic [BANKS-1:0][STORED_W-1:0]      return_word_q,
@@ -68,7 +69,7 @@ module config_port
   assign entry_address = in_data_q[CFG_ADDR_LSB +: ENTRY_W];
   assign engine = in_data_q[CFG_ENGINE_LSB +: ENGINE_W];
   assign read_status = cfg_valid && op == OP_STATUS;
-  assign cfg_hold = cfg_valid;
+  assign cfg_hold = cfg_valid || cfg_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -76,9 +77,9 @@ module config_port
       write_q <= 1'b0;
       read_q <= 1'b0;
     end else begin
-      access_q <= cfg_valid && op != OP_STATUS;
-      write_q <= cfg_valid && (op == OP_WRITE || op == OP_INJECT);
-      read_q <= cfg_valid && op == OP_READ;
+      access_q <= (cfg_valid && op != OP_STATUS) || cfg_wait;
+      write_q <= (cfg_valid && (op == OP_WRITE || op == OP_INJECT)) || (write_q && cfg_wait);
+      read_q <= (cfg_valid && op == OP_READ) || (read_q && cfg_wait);
     end
   end
 
@@ -90,7 +91,8 @@ module config_port
     end
   end
 
-  // table access one cycle later, while the capture register holds the beat
+  // table access one cycle later, or two when the grant makes it wait, while the capture register
+  // holds the beat
   assign cfg_access = access_q;
   assign cfg_write = write_q;
   assign cfg_bank = bank_q;
@@ -104,7 +106,7 @@ module config_port
       read_sent_q <= 1'b0;
       read_returned_q <= 1'b0;
     end else begin
-      read_sent_q <= read_q;
+      read_sent_q <= read_q && !cfg_wait;
       read_returned_q <= read_sent_q;
     end
   end
@@ -164,7 +166,7 @@ module config_port
       cfg_done_q <= 1'b0;
     end else begin
       readback_valid_q <= readback_load || (readback_valid_q && !readback_taken);
-      cfg_done_q <= write_q || readback_taken;
+      cfg_done_q <= (write_q && !cfg_wait) || readback_taken;
     end
   end
 

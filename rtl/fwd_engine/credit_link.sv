@@ -24,12 +24,17 @@ module credit_link
   logic [SLOTS-1:0]               send;
   logic                           one_waiting;
   logic                           two_waiting;
+  logic                           second_readback;
   logic                           data0_clk;
   logic                           data1_clk;
 
   // oldest beat first, slot 0 first
   assign one_waiting = queue_count_q != '0;
   assign two_waiting = queue_count_q > 1;
+
+  // readbacks go on slot 0 alone. The arbiter keeps each slot in order, and two readbacks of one
+  // engine that stood in both slots could pass each other on lane 0 under one tag.
+  assign second_readback = second_beat[LANE_KIND_LSB +: 2] != KIND_REPLICA;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -38,7 +43,7 @@ module credit_link
   end
 
   assign send[0] = one_waiting && open[0];
-  assign send[1] = open[1] && (open[0] ? two_waiting : one_waiting);
+  assign send[1] = open[1] && (open[0] ? two_waiting : one_waiting) && !second_readback;
   assign pop_count = 2'(send[0]) + 2'(send[1]);
 
   // slot 1 takes the beat after the head when slot 0 sends too

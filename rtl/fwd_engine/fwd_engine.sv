@@ -28,6 +28,7 @@ module fwd_engine
   logic [BEAT_W-1:0]                         in_data_q;
   logic                                      capture_clk;
   logic                                      cfg_hold;
+  logic                                      cfg_wait;
   logic [SLOTS-1:0]                          rep_credit_q;
   logic                                      ctx_free_q;
 
@@ -206,6 +207,8 @@ module fwd_engine
   bank_grant u_grant (
     .clk            (clk),
     .rst_q          (rst_q),
+    .issue_valid_q  (issue_valid_q),
+    .issue_context_q(issue_context_q),
     .grant_valid_q  (grant_valid_q),
     .grant_context_q(grant_context_q),
     .grant_set_q    (grant_set_q),
@@ -219,6 +222,7 @@ module fwd_engine
     .cfg_address    (cfg_address),
     .cfg_mask       (cfg_mask),
     .cfg_word       (cfg_word),
+    .cfg_wait       (cfg_wait),
     .ram_ce         (ram_ce),
     .ram_we         (ram_we),
     .ram_address    (ram_address),
@@ -422,6 +426,7 @@ module fwd_engine
     .cfg_mask        (cfg_mask),
     .cfg_word        (cfg_word),
     .cfg_hold        (cfg_hold),
+    .cfg_wait        (cfg_wait),
     .return_mask_q   (return_mask_q),
     .return_word_q   (return_word_q),
     .parity_count_q  (parity_count_q),
