@@ -142,7 +142,9 @@ credit in hand, and the egress queue returns one credit per cycle at most per
 lane, for each beat it has taken. To sustain the rate in the Interface, section
 Throughput, the loop from a lane beat to its returned credit must stay within
 the bound derived in the Specification, section Throughput, block registers
-included. Readbacks arrive only on lane 0 and are told apart from replicas
+included. The block takes four cycles of that loop, from the edge that samples
+a credit to the edge at which the receiver samples the beat that it allows, so
+the egress queue may take up to six cycles from a beat to its credit. Readbacks arrive only on lane 0 and are told apart from replicas
 by the kind field.
 
 Scan

@@ -54,7 +54,8 @@ A header is looked up in the lowest table set whose tag is valid and equals its
 sub-domain and SI (section Table sets). A header that matches no set is dropped
 and counted. Otherwise a header whose BitString is zero is dropped and counted. A dropped header takes no context and
 makes no replica. Any other header is steered to an engine whose count of free
-contexts is nonzero, round robin starting after the engine chosen last. A header
+contexts is nonzero, round robin starting after the engine chosen last (engine
+3 after reset, so the first header goes to engine 0). A header
 waits at the head of the link while no engine has a free context.
 
 Configuration beat
@@ -232,7 +233,7 @@ Bits      Content
 95:80     Lookups failed on a mask without its own bit
 111:96    Headers completed
 127:112   Replicas queued (readbacks are not counted)
-135:128   Busy contexts, one bit per context
+135:128   Busy contexts, bit 128 + k for context k. A header takes the free context of lowest k.
 152:136   Tag of set 0 as {valid, sub-domain[7:0], SI[7:0]}
 169:153   Tag of set 1
 186:170   Tag of set 2
@@ -243,8 +244,8 @@ Bits      Content
 A failed lookup is counted once, when its iteration is retired. An iteration
 that is repeated because the replica queue was full counts nothing. The fields
 are sampled when the read is handled, so headers still in flight may or
-may not be counted. Once all replicas of the earlier headers have left, the
-counts are exact.
+may not be counted. A readback that shows eight free contexts counts every
+earlier header of its engine exactly.
 
 Ordering
 --------
