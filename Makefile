@@ -221,7 +221,7 @@ build/$(1)/6_final.gds: FORCE
 endef
 $(foreach block,$(filter-out $(HELD_BLOCKS),$(BLOCKS)),$(eval $(call block_views,$(block))))
 
-# hand-off views: one level's with LEVEL=NAME, else every level of all three revisions
+# hand-off views: one level's with LEVEL=NAME, else every level of the base and the 1.25 ns revision
 # the revision's rounds read the parasitics of the base's sign-off runs, so those runs must stand first
 ifeq ($(origin LEVEL),file)
 views:
@@ -231,7 +231,6 @@ views:
 	    { echo "views: no sign-off run of $$level in $(ECO_BASE_SIGNOFF), which the revision's rounds read (make signoff)"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory eco1150
 else
 VIEWS = $(BUILD)/views
 views: $(BUILD)/6_final.gds $(BUILD)/abstract/$(LEVEL).lef $(BUILD)/6_final.v \
@@ -257,7 +256,7 @@ ci-flow:
 	$(MAKE) LEVEL=fwd_engine equiv
 	$(MAKE) LEVEL=fwd_engine def
 
-# every level of all three revisions to its stream and sign-off, partitions first, then the project's own
+# every level of the base and the 1.25 ns revision to its stream and sign-off, partitions first, then the project's own
 # checks (scripts/signoff_all.sh says in which order, and what goes on side by side). A failed step is
 # counted and the rest still run. Sign-off and the own checks read the constraints as they stand,
 # without the layout flow's free scan enable.
@@ -287,8 +286,8 @@ signoff_base:
 	if [ -n "$$failed" ]; then echo "signoff_base failed:$$failed"; exit 1; fi
 
 # release: sign-off's release bars (nothing may be open, pending rows included) at every level of
-# all three revisions, on the layouts that make signoff built, one run at a time, each in a folder of its
-# own under RELEASE_SIGNOFF so that the sign-off runs' folders stand. The revision's top is judged
+# the base and the 1.25 ns revision, on the layouts that make signoff built, one run at a time, each
+# in a folder of its own under RELEASE_SIGNOFF so that the sign-off runs' folders stand. The revision's top is judged
 # on its partitions' release runs. A failed run is counted and the rest still run.
 RELEASE_SIGNOFF = build/signoff/release
 # $(call release_revision,LEVEL,FOLDER CONFIG)
@@ -301,7 +300,7 @@ release:
 	  $(MEASURE) signoff run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) \
 	    --out $(RELEASE_SIGNOFF)/$$level || failed="$$failed $$level"; \
 	done; \
-	$(foreach revision,eco:eco eco1150:1150,$(foreach level,$(ECO_LEVELS),$(call release_revision,$(level),$(subst :, ,$(revision))))) \
+	$(foreach revision,eco:eco,$(foreach level,$(ECO_LEVELS),$(call release_revision,$(level),$(subst :, ,$(revision))))) \
 	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi
 
 # the top's supply feed points for sign-off, from its routed grid

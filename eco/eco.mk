@@ -96,7 +96,9 @@ eco_cases:
 	tests/cases/eco_freeze_moved_macro.sh $(ECO_BUILD)/cases/eco_freeze_moved_macro $(ECO_BUILD)/fwd_engine/6_final.def \
 	  $(MACRO_LEFS)
 
-# the 1.15 ns revision, from the same routed base, in folders of its own
+# the 1.15 ns revision, from the same routed base, in folders of its own. make signoff, make views,
+# make release and CI leave it out: it was built and signed off on the base of commit eb7e997, and is
+# not rebuilt on the later RTL
 # its partitions' timing views take the parasitics of the sign-off run that read their layout: the
 # flow's own extraction put the engine's internal paths 16 ps slower than sign-off's, 2 ps over
 # 1.15 ns in the views' minimum period, where sign-off of the engine itself meets by 14 ps

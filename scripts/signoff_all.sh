@@ -56,19 +56,12 @@ collect() {
 signoff_base() {
   env -u SCAN_EN_FREE scripts/peak_memory.sh "$record" signoff run signoff/$1.toml -j "$SIGNOFF_JOBS" $SIGNOFF_ARGS
 }
-revision() {
-  case $1 in
-    1250) $MAKE --no-print-directory "${@:2}" ;;
-    1150) $MAKE --no-print-directory ECO_BUILD=build/eco1150 ECO_SIGNOFF=build/signoff/eco1150 ECO_PERIOD=1150 \
-            ECO_CONFIG=1150 ECO_VIEWS_FROM_SIGNOFF=1 "${@:2}" ;;
-  esac
-}
 rounds() {
-  revision 1250 THREADS="$THREADS" ECO_LEVEL=$1 eco_level && revision 1150 THREADS="$THREADS" ECO_LEVEL=$1 eco_level
+  $MAKE --no-print-directory THREADS="$THREADS" ECO_LEVEL=$1 eco_level
 }
 revision_signoff() {
-  revision $1 ECO_SIGNOFF_JOBS="$SIGNOFF_JOBS" ECO_SIGNOFF_ARGS="$SIGNOFF_ARGS" SIGNOFF_RECORD="$record" \
-    ECO_LEVEL=$2 eco_signoff_level
+  $MAKE --no-print-directory ECO_SIGNOFF_JOBS="$SIGNOFF_JOBS" ECO_SIGNOFF_ARGS="$SIGNOFF_ARGS" SIGNOFF_RECORD="$record" \
+    ECO_LEVEL=$1 eco_signoff_level
 }
 
 # base engine first
@@ -86,33 +79,27 @@ background views:replica_arbiter,final:bier_replicator arbiter_and_top
 step signoff:fwd_engine signoff_base fwd_engine
 collect views:replica_arbiter,final:bier_replicator
 
-# a level's rounds of both revisions start once its base sign-off has ended, whose parasitics they read
+# a level's rounds start once its base sign-off has ended, whose parasitics they read
 background rounds:fwd_engine rounds fwd_engine
 step signoff:replica_arbiter signoff_base replica_arbiter
 background rounds:replica_arbiter rounds replica_arbiter
 step signoff:bier_replicator signoff_base bier_replicator
 
-# the revisions' tops read both partitions' revision views
+# the revision's top reads both partitions' revision views
 collect rounds:fwd_engine rounds:replica_arbiter
 background rounds:bier_replicator rounds bier_replicator
-step signoff_1250:fwd_engine revision_signoff 1250 fwd_engine
+step signoff_1250:fwd_engine revision_signoff fwd_engine
 collect rounds:bier_replicator
 
 # own checks go beside the later sign-off runs, at most two layout steps beside one run
 background own_checks env -u SCAN_EN_FREE scripts/own_checks.sh
-step signoff_1250:replica_arbiter revision_signoff 1250 replica_arbiter
-step signoff_1250:bier_replicator revision_signoff 1250 bier_replicator
+step signoff_1250:replica_arbiter revision_signoff replica_arbiter
 collect own_checks
 cat "$logs/own_checks.log"
-background own_checks_1250 revision 1250 eco_own_checks
-step signoff_1150:fwd_engine revision_signoff 1150 fwd_engine
-step signoff_1150:replica_arbiter revision_signoff 1150 replica_arbiter
-collect own_checks_1250
-cat "$logs/own_checks_1250.log"
-step signoff_1150:bier_replicator revision_signoff 1150 bier_replicator
+step signoff_1250:bier_replicator revision_signoff bier_replicator
 
-# the 1.15 ns revision's top grid check reads the power of its top's sign-off run
-step own_checks_1150 revision 1150 eco_own_checks
+# the revision's top grid check reads the power of its top's sign-off run
+step own_checks_1250 $MAKE --no-print-directory eco_own_checks
 
 say "sign-off runs, wall time and peak memory of each:"
 cat "$record"
