@@ -95,10 +95,15 @@ while {($core_rows + $margin_rows) % 8} {
 }
 set core_height [expr {$core_rows * $row_height}]
 
-# core width from the utilization over the rows left beside and below the macros
-set core_width [expr {($cell_area / $utilization + $blocked) / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-puts [format "floorplan: cell area %.1f um2, core %.2f x %.2f um" $cell_area $core_width $core_height]
+# core width
+# the outline was sized at the starting utilization by the first synthesis and is frozen since RTL
+# freeze at 280.80 um, so the utilization over the rows left beside and below the macros now
+# follows from the cell area
+set core_sites_frozen 5160
+set core_width [expr {$core_sites_frozen * $site_width}]
+puts [format "floorplan: cell area %.1f um2, core %.2f x %.2f um, utilization %.2f%% (sized at %.0f%%)" \
+  $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height - $blocked)}] \
+  [expr {100.0 * $utilization}]]
 
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -44,17 +44,21 @@ if {[dict size $engine_pins] != 584} {
 set engine_west [tcl::mathfunc::min {*}[dict values $engine_pins]]
 
 # outline
-# the width reaches from just west of the engine's replica pins to its east edge, and the height
-# follows from the utilization. The arbiter's origin lies a whole number of 0.576 um steps east
+# the width reaches from just west of the engine's replica pins to its east edge. The height was
+# sized at the starting utilization by the first synthesis and is frozen since RTL freeze at
+# 366 rows of core (100.98 um of die), so the utilization now follows from the cell area. The
+# arbiter's origin lies a whole number of 0.576 um steps east
 # of the engine's, the step that the pitches of all layers share, so the facing pins stay on the
 # same tracks.
 set margin [expr {4 * $row_height}]
 set track_step 0.576
 set offset [expr {floor(($engine_west - 1.0) / $track_step) * $track_step}]
 set core_width [expr {floor(($engine_width - $offset - 2 * $margin) / $site_width) * $site_width}]
-set core_height [expr {ceil($cell_area / $utilization / $core_width / $row_height) * $row_height}]
-puts [format "floorplan: cell area %.1f um2, core %.2f x %.2f um, %.3f um east of the engine's origin" \
-  $cell_area $core_width $core_height $offset]
+set core_rows_frozen 366
+set core_height [expr {$core_rows_frozen * $row_height}]
+puts [format "floorplan: cell area %.1f um2, core %.2f x %.2f um, utilization %.2f%% (sized at %.0f%%), %.3f um east of the engine's origin" \
+  $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}] \
+  [expr {100.0 * $utilization}] $offset]
 
 set core_lx $margin
 set core_ly $margin
