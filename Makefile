@@ -128,7 +128,7 @@ $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
 	$$(RUN_LAYOUT) -log $(BUILD)/logs/$(1).log $(firstword $(filter flow/lib/%,$(2)))
 endef
 
-$(eval $(call layout_stage,2_1_floorplan,flow/lib/floorplan.tcl $(BUILD)/1_synth.v $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/pdn.tcl $(BLOCK_LEFS) $(BLOCK_LIB_FILES) $(FACING_LEF) $(POST_FLOORPLAN_TCL)))
+$(eval $(call layout_stage,2_1_floorplan,flow/lib/floorplan.tcl $(BUILD)/1_synth.v $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/pdn.tcl $(wildcard $(LEVEL_DIR)/frozen_pins.txt) $(BLOCK_LEFS) $(BLOCK_LIB_FILES) $(FACING_LEF) $(POST_FLOORPLAN_TCL)))
 $(eval $(call layout_stage,2_2_scan_swap,flow/lib/scan_swap.tcl $(BUILD)/2_1_floorplan.odb $(POST_SCAN_SWAP_TCL)))
 $(eval $(call layout_stage,3_1_global_place,flow/lib/global_place.tcl $(BUILD)/2_2_scan_swap.odb $(PRE_GLOBAL_PLACE_TCL)))
 $(eval $(call layout_stage,3_2_scan_stitch,flow/lib/scan_stitch.tcl $(BUILD)/3_1_global_place.odb))

@@ -141,24 +141,25 @@ foreach {orientation insts} $columns {
 
 # pins
 # every signal pin is on the south edge, which faces the top's middle band (the southern copies are
-# mirrored about x): header ports at the west end, replica ports at the east end, clock in the middle
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [$::block getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-      }
-    }
+# mirrored about x): header ports at the west end (the west 40% of the edge), replica ports at the
+# east end (from 56%), clock in the middle. They were placed by region at RTL freeze and stand
+# since then where the signed-off base put them, so the arbiter's facing pins and the top's wiring
+# keep their places when the engine's logic changes
+set pin_file [open $level_dir/frozen_pins.txt]
+set placed_pins 0
+while {[gets $pin_file line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
   }
-  return $names
+  lassign $line name layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "frozen pin $name is no port of $level"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr placed_pins
 }
-set west_end [expr {0.40 * $die_width}]
-set east_start [expr {0.56 * $die_width}]
-set_io_pin_constraint -pin_names [port_names {in_* cfg_done ctx_free}] -region bottom:0-$west_end
-set_io_pin_constraint -pin_names [port_names {rst_n scan_*}] -region bottom:$west_end-$east_start
-set_io_pin_constraint -pin_names [port_names {rep_*}] -region bottom:$east_start-$die_width
-set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
-set middle [lindex $tracks [expr {[llength $tracks] / 2}]]
-place_pin -pin_name clk -layer M5 -location [list [expr {$middle / double($micron)}] 0.042] -pin_size {0.024 0.084}
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+close $pin_file
+set signal_ports [llength [lsearch -all -not -inline -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+if {$placed_pins != $signal_ports} {
+  error "$placed_pins frozen pins for $signal_ports signal ports"
+}
