@@ -8,6 +8,10 @@ revision. A level's revision folder is ``build/eco/LEVEL`` or ``build/eco1150/LE
 ``6_final.{odb,def,v,gds}``, the parasitics of each corner and the ``abstract/`` and ``views/``
 folders, named as in the base's folder. The base's own build is never written.
 
+``make signoff``, ``make views`` and ``make release`` take the 1.25 ns revision alone. The 1.15 ns
+revision was built and signed off on the base of commit eb7e997, before the engine's RTL changed,
+and its targets below were not run again on the later base.
+
 A Round
 -------
 

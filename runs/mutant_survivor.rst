@@ -147,3 +147,50 @@ and its report::
    PASS  mutants      2 of 2 items passed, 789 s
    all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
    control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Survivors after the ordering mends
+----------------------------------
+
+The draws of the clean run of commit d47544c (``closing_run_5.rst``), the first
+on the mended RTL, left survivors in the two mends. All of them passed the bars.
+
+==================== =========================================================== ===============
+Draw                 Survivor                                                    Now
+==================== =========================================================== ===============
+engine, all, 27      context 6's loss test with one bit inverted, so context 6   caught
+                     is favored at every S2
+engine, control, 95  context 7's record never written                            caught
+top, control, 93     ``grant_valid_q`` inverted in the record's write condition  caught
+                     (``u_engine1``)
+top, control, 94     context 6's record written at every S2 (``u_engine2``)      caught
+top, control, 98     the records written in every cycle (``u_engine2``)          caught
+arbiter, all, 22     buffer 7 reads the kind of the other entry of its pair      open
+arbiter, all, 23     rotated readback request 7 stuck at 0                       open
+==================== =========================================================== ===============
+
+Yosys unrolls the record's loop, so each mutant of the grant rule touches one
+context of one engine. The engine's mutants sit in ``u_engine0`` alone, and
+the lone header of the configuration sweep went to whichever engine the round
+robin chose and used context 0. The testbench now runs the sweep once in every
+engine, checks that writes to a bank that no pick uses are taken every 5
+cycles while every context is busy, and bounds the gap between two replicas of
+a one-pick header at 18 cycles while writes meet every context for two turns
+in a row. RTL copies built outside the repository, with any one of the eight
+contexts of ``u_engine0`` never favored, with context 6 favored at every S2,
+and with context 6's record written at every S2, each fail the conflicts run.
+``signoff run --only mutants`` with the testbench of commit 3a0e4c6 then left
+the engine only its survivor 29 (the issue pointer above), and the top none.
+
+The arbiter's survivors 22 and 23 sit in the readback path of the slot 1
+buffers (buffers 1, 3, 5 and 7). Since the mend an engine sends readbacks on
+slot 0 alone, so no readback reaches those buffers. Rotated request 7 always
+names an odd buffer, because the readback rotation starts at even buffers, and
+is 0 in the RTL too, so mutant 23 changes nothing. Mutant 22 reads the kind of
+the other entry of buffer 7's pair, which holds a replica once written. Before
+that entry is first written it holds its power-up data, and the mutant can
+then take a replica at the head for a readback and send it on lane 0, which a
+replica may use. No rule of the Interface tells that apart, so no test can
+fail on it.
+The arbiter's RTL is unchanged, so its readback logic for slot 1 stays, unused
+at this block. No proof of this was written; the two survivors are listed as
+open.
