@@ -10,11 +10,16 @@ given in the Interface.
 Revisions
 ---------
 
-Three revisions are delivered from one routed base. The second and third are
-made by timing ECO rounds on the base, each on its own copy, so their outline,
+Three revisions are delivered. The 1.25 ns and 1.15 ns revisions are made by
+timing ECO rounds on a routed base, each on its own copy, so their outline,
 pins, macro placement, power grid, clock-tree structure and netlist function
-are those of the base. Only standard cells are resized, swapped in Vt,
-buffered or moved.
+are those of their base. Only standard cells are resized, swapped in Vt,
+buffered or moved. The base and the 1.25 ns revision carry the present RTL.
+The 1.15 ns revision was made on the base of commit eb7e997, whose engines
+still had the two ordering faults of findings R14 and R15 (Design Review), and
+was not rebuilt since: its readbacks of one engine can leave lane 0 out of
+order, and writes at the period of a context's issue can hold that context
+back.
 
 =========== ========= ========== ======= ==================================================
 Revision    Period    Frequency  Release Database
@@ -22,10 +27,11 @@ Revision    Period    Frequency  Release Database
 Base        1.30 ns   770 MHz    1.0     Routed base, for the first line-card release
 ECO         1.25 ns   800 MHz    1.0     Base with the ECO rounds at 1.25 ns, for the
                                          second stepping
-ECO 1.15    1.15 ns   870 MHz    1.1     Base with the ECO rounds at 1.15 ns
+ECO 1.15    1.15 ns   870 MHz    1.1     Base of commit eb7e997 with the ECO rounds at
+                                         1.15 ns
 =========== ========= ========== ======= ==================================================
 
-The abstract (outline, pins and blockages) is the same for every revision. The
+The outline and pins are the same for every revision. The
 timing views, netlist, parasitics and GDS differ, and the views of one revision
 must not be mixed with those of another.
 
@@ -84,13 +90,14 @@ The block has one clock pin, ``clk``, at the middle of the south edge. It
 carries ``core_clk`` in functional mode and ``scan_clk`` (10 ns) in shift mode,
 never both. The block has no other clock and no crossing.
 
-The insertion delay from ``clk`` to every flip-flop and SRAM clock pin lies in a
-window of 430 to 485 ps at SS, within the limits of 600 ps insertion and 100 ps
-skew, in both revisions. Timed flat on the closing base at SS, the sinks lie at
-445.2 to 479.5 ps (34.2 ps of skew), and their mean clock arrival, on the
-sign-off extraction, is 459.0 ps at SS and 281.4 ps at FF. The 1.25 ns
-and 1.15 ns revisions have the same tree and the same figures, since no round
-touches a clock net or a clock cell. The header parser and the
+The insertion delay from ``clk`` to every flip-flop and SRAM clock pin is at
+most 600 ps with at most 100 ps of skew at SS. Timed flat on the base of the
+present RTL at SS (closing run 5, commit ed8558f), the sinks lie at 439.6 to
+486.6 ps (47.0 ps of skew), and their mean clock arrival, on the sign-off
+extraction, is 461.1 ps. The FF mean, 281.4 ps on the base of commit eb7e997,
+was not measured again. The 1.25 ns revision has the base's tree and figures,
+since no round touches a clock net or a clock cell, and the 1.15 ns revision
+has the tree of commit eb7e997 (445.2 to 479.5 ps, 34.2 ps of skew). The header parser and the
 egress queue must be balanced to that mean, because the port budgets below
 count from it and are met without retiming.
 
@@ -195,17 +202,17 @@ and bumps are outside that figure.
 =================== ========== =============================================
 Level               Share      Measured on the base (VDD, VSS)
 =================== ========== =============================================
-Top grid            1.8%       1.44%, 1.60% (own check ``top_grid_ir``, each
+Top grid            1.8%       1.45%, 1.60% (own check ``top_grid_ir``, each
                                partition's current spread over its supply
                                pins; sign-off's own figure is not usable, see
                                below)
-Each engine         0.7%       0.29%, 0.35% (sign-off)
+Each engine         0.7%       0.26%, 0.26% (sign-off)
 Arbiter             0.7%       0.17%, 0.16% (sign-off)
 =================== ========== =============================================
 
-The figures come from the closing run of commit 7833d7f. In all, the drop is
-1.74% on VDD and 1.95% on VSS. At 1.25 ns the engine's own drop is 0.30% and
-0.37% (the revision's run of commit 6e51d78). At 1.15 ns, where the engines
+The figures come from closing run 5 (commit ed8558f). In all, the drop is
+1.70% on VDD and 1.86% on VSS. At 1.25 ns the engine's own drop is 0.27% and
+0.27% (closing run 5). At 1.15 ns (commit eb7e997, RTL before the mends), where the engines
 draw more current and the grid is the same, the engine's own drop is 0.33%
 and 0.40%, the arbiter's 0.19% and 0.18%, the top grid's 1.56% and 1.73%
 against its 1.8% share, and the drop in all 1.89% and 2.13% (fourth closing run, commit
@@ -213,9 +220,9 @@ eb7e997). The top grid keeps less than 0.1% of its share at 1.15 ns. Sign-off dr
 current at one point of each of its supply straps, and reads about 4.7% at the
 top, which is listed as a fault of the sign-off command.
 
-At the workload's activity an engine takes 53.9 mW, of which 45.6 mW are its
-12 SRAMs, and the arbiter 7.3 mW (sign-off at TT, closing run). At 1.25 ns
-the engine takes 55.3 mW, and at 1.15 ns 58.3 mW, with the arbiter at 8.24 mW
+At the workload's activity an engine takes 54.0 mW, of which 45.6 mW are its
+12 SRAMs, the arbiter 7.3 mW and the block 225.1 mW (sign-off at TT, closing
+run 5). At 1.25 ns the engine takes 55.3 mW and the arbiter 7.6 mW, the block 230.8 mW, and at 1.15 ns 58.3 mW, with the arbiter at 8.24 mW
 and the whole block at 243.6 mW. The SRAM
 figures are estimates: the kit's SRAM models have a typical view only, their
 power is taken as 2.0 mW per ``fakeram_256x128`` and 0.7 mW per
@@ -229,14 +236,14 @@ Open items
 The block is not signed off. Each open item stands in ``signoff/pending`` and
 in the README's status with its figure. Those that touch integration:
 
-- Drop at the top. The sign-off command reads 4.77% and 4.61% on VDD and VSS
-  at the base and 4.89% and 4.72% at 1.25 ns, against 2.5% in all. It draws
+- Drop at the top. The sign-off command reads 4.78% and 4.61% on VDD and VSS
+  at the base and 4.90% and 4.73% at 1.25 ns, against 2.5% in all. It draws
   each partition's whole current at the middle of each of its supply-pin
   shapes, so its figure is mostly the partition strap between that point and
   the nearest top via. The row is listed as the command's fault, and the
-  project's own analysis of the top grid stands in: 1.44% and 1.60% for the
-  top grid against its 1.8% share, and 1.74% and 1.95% in all, at the base
-  (1.48%, 1.64%, 1.79% and 2.01% at 1.25 ns). The chip's grid must still
+  project's own analysis of the top grid stands in: 1.45% and 1.60% for the
+  top grid against its 1.8% share, and 1.70% and 1.86% in all, at the
+  base (1.48%, 1.64%, 1.75% and 1.91% at 1.25 ns). The chip's grid must still
   feed the block through its M9 bumps as the Power section says.
 - The 1.25 ns revision's layout is the base's, byte for byte, at every level,
   because the base already meets 1.25 ns. The sign-off command's ``frozen``
@@ -244,7 +251,12 @@ in the README's status with its figure. Those that touch integration:
   reads that check, so both are listed as the command's faults. The project's
   own checks of the freeze stand in (macros and both supply nets against the
   base, and 0 cells changed against the 4% rule).
-- The 1.15 ns revision (release 1.1) keeps the base's partitions byte for
+- The clock budget windows of the Specification are missed on the present
+  base (engine sinks up to 296.7 ps after their pin against 290 ps, 135 top
+  sinks up to 486.6 ps against 485 ps), while insertion and skew keep their
+  limits. The port budgets count from the mean arrival and are met.
+- The 1.15 ns revision (release 1.1) was made on the base of commit eb7e997,
+  with the RTL before the two ordering mends, and keeps that base's partitions byte for
   byte, so ``frozen`` and the goal on edited cells are the command's faults
   at its engine and arbiter, as at 1.25 ns. Its top, where the round resized
   16 cells, passed ``frozen``. The drop at the top is the tightest figure of
@@ -253,7 +265,7 @@ in the README's status with its figure. Those that touch integration:
   have not been judged.
 - Hold margins inside the block are small where the partitions meet: the
   arbiter signs off with +5.9 ps of hold at FF, and flat timing of the whole
-  block gives +6.1 ps. At the block's own pins hold is met against minimum
+  block gives +6.0 ps. At the block's own pins hold is met against minimum
   delays of zero (Port timing).
 - The SRAM figures rest on the typical-only model (Power), so every path into
   or out of an SRAM, and the SRAM share of the power, is an estimate.

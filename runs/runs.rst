@@ -81,4 +81,15 @@ ECO 1.15 round 1, top     eb7e997    bier_replicator  eco 1.15  -51.4   -195.2  
 engine 1.15 ns sign-off 2 eb7e997    fwd_engine       sign-off  +17.7   0         +13.8      -     0         6,014      closing_run_4.rst
 arbiter 1.15 sign-off 2   eb7e997    replica_arbiter  sign-off  +172.5  0         +5.9       -     0         7,040      closing_run_4.rst
 top 1.15 ns sign-off 2    eb7e997    bier_replicator  sign-off  +6.7    0         +10.6      -     0         2,017      closing_run_4.rst
+engine sign-off 9         ed9c73e    fwd_engine       sign-off  +194.3  0         +12.2      -     0         6,052      closing_run_5.rst
+engine sign-off 10        d47544c    fwd_engine       sign-off  +203.5  0         +4.7       -     0         6,078      closing_run_5.rst
+arbiter sign-off 6        d47544c    replica_arbiter  sign-off  +296.1  0         +8.6       -     0         7,104      closing_run_5.rst
+top sign-off 6            d47544c    bier_replicator  sign-off  +104.5  0         +7.2       -     0         1,994      closing_run_5.rst
+engine sign-off 11        ed8558f    fwd_engine       sign-off  +151.8  0         +11.8      -     0         6,042      closing_run_5.rst
+arbiter sign-off 7        ed8558f    replica_arbiter  sign-off  +318.0  0         +5.9       -     0         7,040      closing_run_5.rst
+top sign-off 7            ed8558f    bier_replicator  sign-off  +121.2  0         +8.6       -     0         2,025      closing_run_5.rst
+ECO round 1, every level  ed8558f    all three        eco 1.25  +61.2   0         +5.4       -     -         -          closing_run_5.rst
+engine 1.25 ns sign-off 3 ed8558f    fwd_engine       sign-off  +103.3  0         +11.8      -     0         6,042      closing_run_5.rst
+arbiter 1.25 sign-off 2   ed8558f    replica_arbiter  sign-off  +269.5  0         +5.9       -     0         7,040      closing_run_5.rst
+top 1.25 ns sign-off 2    ed8558f    bier_replicator  sign-off  +72.7   0         +8.6       -     0         2,025      closing_run_5.rst
 ========================= ========== ================ ========= ======= ========= ========== ===== ========= ==========================
